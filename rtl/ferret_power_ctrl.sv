@@ -34,6 +34,7 @@ module ferret_power_ctrl (
   logic       pm_request;
   logic       rail_on_pm;
   logic       rail_off_pm;
+  logic       cleared_pm;
   logic [3:0] settle_count;
 
   // Crossings into pm_clk
@@ -97,6 +98,11 @@ module ferret_power_ctrl (
     end
   end
 
+  // Request cleared by both resets, for the core's reload
+  always_ff @(posedge pm_clk) begin
+    cleared_pm <= !pm_rst_n && !core_running_pm;
+  end
+
   assign pm_q_on_req = pm_request | test_mode;
 
   // ==========================================================================
@@ -120,7 +126,7 @@ module ferret_power_ctrl (
   } state_t;
 
   state_t     state;
-  logic       request_echo;
+  logic       request_cleared;
   logic       rail_on;
   logic       rail_off;
   logic       rail_kept;
@@ -130,11 +136,11 @@ module ferret_power_ctrl (
   logic [1:0] hold_count;
 
   // Crossings into core_clk
-  ferret_sync u_request_echo_sync (
+  ferret_sync u_request_cleared_sync (
     .clk   (core_clk),
     .rst_n (1'b1),
-    .d     (pm_request),
-    .q     (request_echo)
+    .d     (cleared_pm),
+    .q     (request_cleared)
   );
 
   ferret_sync u_rail_on_sync (
@@ -152,10 +158,11 @@ module ferret_power_ctrl (
   );
 
   // Request kept through a core reset
-  // The request reloads from the pm_q_on_req register. A drop that has not
-  // reached that register yet is kept, because reloading 1 there could end
-  // a power-up against a rail that the regulator is already removing.
-  assign rail_kept = core_request && request_echo;
+  // A core reset alone keeps the request, so that a rise or a drop still on
+  // its way to the pm_q_on_req register completes its handshake. It clears
+  // only once the pm domain reports that both resets cleared that register,
+  // which at a cold start also replaces the undefined power-on value.
+  assign rail_kept = core_request && !request_cleared;
 
   // Firmware setting, taken between sequences
   always_ff @(posedge core_clk) begin
