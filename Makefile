@@ -5,9 +5,11 @@
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 export TMPDIR       := /tmp
+PYTHON_EXE          ?= python3
 export RTL_DIR      ?= rtl
 
 include flow/settings.mk
+-include flow/checks.mk flow/analysis.mk
 
 BUILD ?= build/flow
 
@@ -45,9 +47,10 @@ TOP_REPORTS = $(ORFS_WORK)/reports/asap7/ferret_drs/base
 TOP_SDC     = constraints/ferret_drs.func.sdc constraints/ferret_drs.func_qoff.sdc constraints/ferret_drs.shift.sdc
 TOP_ENV     = LEVEL=ferret_drs LEVEL_DIR=$(TOP_DIR) FUNC_SDC=constraints/ferret_drs.func.sdc
 
-# The partition's abstract comes from its placed database, or from its grid
-# alone where only the top's placement is wanted
-UPPER_ABSTRACT_FROM ?= placed
+# The partition's abstract comes from its placed and final databases, or from
+# its grid alone where only the top's placement is wanted
+UPPER_LEF_FROM ?= placed
+UPPER_LIB_FROM ?= final
 
 export OUTLINE_FILE = $(BUILD)/outline.tcl
 export UPPER_LEF    = $(abspath $(UPPER_DIR))/ferret_upper.lef
@@ -61,7 +64,25 @@ export SCAN_EXCLUDE = */pm_request*
 # CI places without timing weights to keep within its time
 export GLOBAL_TIMING_DRIVEN ?= 1
 
-STAGE_DEPS = flow/scripts/setup.tcl flow/floorplan_settings.tcl
+# -----------------------------------------------------------------------------
+# Content signatures
+# -----------------------------------------------------------------------------
+
+# A stage depends on the signatures of its sources, whose dates move only when
+# a source's content changes. A fresh checkout then rebuilds nothing that
+# build/ already holds.
+SIG_DIR = $(BUILD)/sig
+sigs    = $(addprefix $(SIG_DIR)/,$(addsuffix .sig,$(1)))
+
+$(SIG_DIR)/%.sig: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+STAGE_DEPS = $(call sigs,flow/scripts/setup.tcl flow/floorplan_settings.tcl)
 
 define run_stage
 	@mkdir -p $(1)/logs
@@ -75,13 +96,15 @@ endef
 .PHONY: synth
 synth: $(UPPER_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_2_yosys.v
 
+SYNTH_SOURCES = $(call sigs,$(RTL) flow/settings.mk)
+
 # ORFS tracks the sources but not its settings, so a change of either starts
 # synthesis afresh
-$(UPPER_RESULTS)/1_synth.odb: $(RTL) flow/settings.mk flow/upper/config.mk flow/upper/synth.sdc
+$(UPPER_RESULTS)/1_synth.odb: $(SYNTH_SOURCES) $(call sigs,flow/upper/config.mk flow/upper/synth.sdc)
 	$(ORFS) DESIGN_CONFIG=flow/upper/config.mk clean_synth
 	$(ORFS) DESIGN_CONFIG=flow/upper/config.mk synth
 
-$(TOP_RESULTS)/1_2_yosys.v: $(RTL) flow/settings.mk flow/top/config.mk flow/top/synth.sdc flow/top/canonicalize.tcl
+$(TOP_RESULTS)/1_2_yosys.v: $(SYNTH_SOURCES) $(call sigs,flow/top/config.mk flow/top/synth.sdc flow/top/canonicalize.tcl)
 	$(ORFS) DESIGN_CONFIG=flow/top/config.mk clean_synth
 	$(ORFS) DESIGN_CONFIG=flow/top/config.mk $@
 
@@ -89,66 +112,156 @@ $(TOP_RESULTS)/1_2_yosys.v: $(RTL) flow/settings.mk flow/top/config.mk flow/top/
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(UPPER_LEF)
 	$(ORFS) DESIGN_CONFIG=flow/top/config.mk synth
 
-$(OUTLINE_FILE): $(UPPER_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_2_yosys.v flow/scripts/outline.tcl flow/floorplan_settings.tcl
+$(OUTLINE_FILE): $(UPPER_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_2_yosys.v $(call sigs,flow/scripts/outline.tcl flow/floorplan_settings.tcl)
 	UPPER_STAT=$(UPPER_REPORTS)/synth_stat.txt TOP_STAT=$(TOP_REPORTS)/synth_stat.txt \
 	    tclsh flow/scripts/outline.tcl
+
+# -----------------------------------------------------------------------------
+# Stages after placement, the same at both levels
+# -----------------------------------------------------------------------------
+
+# $(1) level folder, $(2) environment, $(3) functional SDC, $(4) shift SDC,
+# $(5) more inputs of the tree stage, $(6) GDS of hardened blocks
+define back_end
+$(1)/scan.odb: $(1)/placed.odb $(call sigs,flow/scripts/scan.tcl $(4)) $(STAGE_DEPS)
+	$$(call run_stage,$(1),$(2) SHIFT_SDC=$(4),flow/scripts/scan.tcl,scan)
+
+$(1)/cts.odb: $(1)/scan.odb $(call sigs,flow/scripts/cts.tcl $(3)) $(5)
+	$$(call run_stage,$(1),$(2),flow/scripts/cts.tcl,cts)
+
+$(1)/grouted.odb: $(1)/cts.odb $(call sigs,flow/scripts/global_route.tcl)
+	$$(call run_stage,$(1),$(2),flow/scripts/global_route.tcl,global_route)
+
+$(1)/routed.odb: $(1)/grouted.odb $(call sigs,flow/scripts/detail_route.tcl)
+	$$(call run_stage,$(1),$(2),flow/scripts/detail_route.tcl,detail_route)
+
+$(1)/final.odb $(1)/final.v $(1)/final.def $(1)/final.SS.spef $(1)/final.TT.spef $(1)/final.FF.spef &: \
+        $(1)/routed.odb $(call sigs,flow/scripts/final.tcl)
+	$$(call run_stage,$(1),$(2),flow/scripts/final.tcl,final)
+
+$(1)/reports/timing_final_func.rpt: $(1)/final.odb $(call sigs,flow/scripts/timing.tcl)
+	$$(call run_stage,$(1),$(2) STAGE=final MODE=func SDC=$(3),flow/scripts/timing.tcl,timing_final_func)
+
+$(1)/klayout.lyt: $(1)/final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $$@ \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $$(ADDITIONAL_LEFS) \
+	    --reference-dir $(abspath $(1))
+
+$(1)/final.gds: $(1)/final.def $(1)/klayout.lyt $(6)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$$(notdir $(1)) \
+	    -rd in_def=$(1)/final.def -rd in_files="$(CELL_GDS) $(6)" -rd seal_file="" \
+	    -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/gds.log
+endef
+
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # -----------------------------------------------------------------------------
 # Partition
 # -----------------------------------------------------------------------------
 
-.PHONY: upper upper-floorplan upper-place upper-abstract
-upper: upper-place upper-abstract $(UPPER_DIR)/reports/timing_placed_func.rpt
+.PHONY: upper upper-floorplan upper-place upper-abstract upper-final
+upper: upper-final upper-abstract
 upper-floorplan: $(UPPER_DIR)/pdn.odb
 upper-place: $(UPPER_DIR)/placed.odb
 upper-abstract: $(UPPER_LEF) $(UPPER_LIB_SS) $(UPPER_LIB_TT) $(UPPER_LIB_FF)
+upper-final: $(UPPER_DIR)/final.gds $(UPPER_DIR)/reports/timing_final_func.rpt
 
-$(UPPER_DIR)/floorplan.odb: $(UPPER_RESULTS)/1_synth.odb $(OUTLINE_FILE) flow/upper/floorplan.tcl $(STAGE_DEPS) $(UPPER_SDC)
+$(UPPER_DIR)/floorplan.odb: $(UPPER_RESULTS)/1_synth.odb $(OUTLINE_FILE) $(call sigs,flow/upper/floorplan.tcl $(UPPER_SDC)) $(STAGE_DEPS)
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) SYNTH_ODB=$<,flow/upper/floorplan.tcl,floorplan)
 
-$(UPPER_DIR)/pdn.odb: $(UPPER_DIR)/floorplan.odb flow/upper/pdn.tcl
+$(UPPER_DIR)/pdn.odb: $(UPPER_DIR)/floorplan.odb $(call sigs,flow/upper/pdn.tcl)
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV),flow/upper/pdn.tcl,pdn)
 
-$(UPPER_DIR)/global.odb: $(UPPER_DIR)/pdn.odb flow/scripts/global_place.tcl
+$(UPPER_DIR)/global.odb: $(UPPER_DIR)/pdn.odb $(call sigs,flow/scripts/global_place.tcl)
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV),flow/scripts/global_place.tcl,global_place)
 
-$(UPPER_DIR)/placed.odb: $(UPPER_DIR)/global.odb flow/scripts/detail_place.tcl
+$(UPPER_DIR)/placed.odb: $(UPPER_DIR)/global.odb $(call sigs,flow/scripts/detail_place.tcl)
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV),flow/scripts/detail_place.tcl,detail_place)
 
-$(UPPER_DIR)/reports/timing_placed_func.rpt: $(UPPER_DIR)/placed.odb flow/scripts/timing.tcl
+$(UPPER_DIR)/reports/timing_placed_func.rpt: $(UPPER_DIR)/placed.odb $(call sigs,flow/scripts/timing.tcl)
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=placed MODE=func SDC=constraints/ferret_upper.func.sdc,flow/scripts/timing.tcl,timing_placed_func)
 
-# One openroad session for each corner's view
-$(UPPER_LEF) $(UPPER_LIB_SS) &: $(UPPER_DIR)/$(UPPER_ABSTRACT_FROM).odb flow/scripts/abstract.tcl
-	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=$(UPPER_ABSTRACT_FROM) CORNER_NAME=SS,flow/scripts/abstract.tcl,abstract_SS)
+$(eval $(call back_end,$(UPPER_DIR),$(UPPER_ENV),constraints/ferret_upper.func.sdc,constraints/ferret_upper.shift.sdc,,))
 
-$(UPPER_LIB_TT) $(UPPER_LIB_FF): $(UPPER_LIB_SS)
-	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=$(UPPER_ABSTRACT_FROM) CORNER_NAME=$(if $(findstring _TT,$@),TT,FF),flow/scripts/abstract.tcl,abstract_$(if $(findstring _TT,$@),TT,FF))
+# The abstract's outline, pins and blockages are those of the placed block,
+# which obstructs every routing layer. Its timing views come from the final
+# database, each corner in a session of its own, because with several loaded
+# every view gets the slow corner's clock-to-output.
+$(UPPER_LEF): $(UPPER_DIR)/$(UPPER_LEF_FROM).odb $(call sigs,flow/scripts/abstract.tcl)
+	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=$(UPPER_LEF_FROM) VIEW=lef,flow/scripts/abstract.tcl,abstract_lef)
+
+$(UPPER_DIR)/ferret_upper_%.lib: $(UPPER_DIR)/$(UPPER_LIB_FROM).odb $(call sigs,flow/scripts/abstract.tcl constraints/ferret_upper.func.sdc)
+	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=$(UPPER_LIB_FROM) VIEW=lib CORNER_NAME=$*,flow/scripts/abstract.tcl,abstract_$*)
 
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
 
-.PHONY: top top-floorplan top-global top-place
-top: top-place $(TOP_DIR)/reports/timing_placed_func.rpt
+.PHONY: top top-floorplan top-global top-place top-final
+top: top-final
 top-floorplan: $(TOP_DIR)/pdn.odb
 top-global: $(TOP_DIR)/global.odb
 top-place: $(TOP_DIR)/placed.odb
+top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/timing_final_func.rpt
 
-$(TOP_DIR)/floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(UPPER_LIB_SS) $(OUTLINE_FILE) flow/top/floorplan.tcl $(STAGE_DEPS) $(TOP_SDC)
+# Placement needs some timing view of the partition. The tree and the stages
+# after it need the final one.
+UPPER_LIBS = $(UPPER_LIB_SS) $(UPPER_LIB_TT) $(UPPER_LIB_FF)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(OUTLINE_FILE) $(call sigs,flow/top/floorplan.tcl $(TOP_SDC)) $(STAGE_DEPS) | $(UPPER_LIBS)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV) SYNTH_ODB=$<,flow/top/floorplan.tcl,floorplan)
 
-$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/top/pdn.tcl
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(call sigs,flow/top/pdn.tcl)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/top/pdn.tcl,pdn)
 
-$(TOP_DIR)/global.odb: $(TOP_DIR)/pdn.odb flow/scripts/global_place.tcl
+$(TOP_DIR)/global.odb: $(TOP_DIR)/pdn.odb $(call sigs,flow/scripts/global_place.tcl)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/scripts/global_place.tcl,global_place)
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/global.odb flow/scripts/detail_place.tcl
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/global.odb $(call sigs,flow/scripts/detail_place.tcl)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/scripts/detail_place.tcl,detail_place)
 
-$(TOP_DIR)/reports/timing_placed_func.rpt: $(TOP_DIR)/placed.odb flow/scripts/timing.tcl
+$(TOP_DIR)/reports/timing_placed_func.rpt: $(TOP_DIR)/placed.odb $(call sigs,flow/scripts/timing.tcl)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV) STAGE=placed MODE=func SDC=constraints/ferret_drs.func.sdc,flow/scripts/timing.tcl,timing_placed_func)
+
+$(eval $(call back_end,$(TOP_DIR),$(TOP_ENV),constraints/ferret_drs.func.sdc,constraints/ferret_drs.shift.sdc,$(UPPER_LIBS),$(UPPER_DIR)/final.gds))
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The top's abstract and timing views, each corner in a session of its own,
+# with the partition's final views linked in
+$(TOP_DIR)/ferret_drs.lef: $(TOP_DIR)/final.odb $(call sigs,flow/scripts/abstract.tcl)
+	$(call run_stage,$(TOP_DIR),$(TOP_ENV) STAGE=final VIEW=lef,flow/scripts/abstract.tcl,abstract_lef)
+
+$(TOP_DIR)/ferret_drs_%.lib: $(TOP_DIR)/final.odb $(UPPER_LIBS) $(call sigs,flow/scripts/abstract.tcl $(TOP_SDC))
+	$(call run_stage,$(TOP_DIR),$(TOP_ENV) STAGE=final VIEW=lib CORNER_NAME=$*,flow/scripts/abstract.tcl,abstract_$*)
+
+%/pin_order.csv: %/final.odb flow/scripts/pin_order.tcl
+	ODB=$< OUT=$@ $(OPENROAD) flow/scripts/pin_order.tcl
+
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: top-final upper-final $(UPPER_LEF) $(UPPER_LIBS) $(TOP_DIR)/ferret_drs.lef \
+         $(foreach corner,SS TT FF,$(TOP_DIR)/ferret_drs_$(corner).lib) \
+         $(TOP_DIR)/pin_order.csv $(UPPER_DIR)/pin_order.csv
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ferret_drs $(HANDOFF)/ferret_upper
+	for level in ferret_drs ferret_upper; do \
+	    dir=$(BUILD)/$$level; out=$(HANDOFF)/$$level; \
+	    cp $$dir/final.gds $$out/$$level.gds; \
+	    cp $$dir/final.v $$out/$$level.v; \
+	    cp $$dir/$$level.lef $$dir/$${level}_*.lib $$out/; \
+	    for corner in SS TT FF; do cp $$dir/final.$$corner.spef $$out/$$level.$$corner.spef; done; \
+	    cp $$dir/pin_order.csv $$out/$$level.pins.csv; \
+	    cp constraints/$$level.*.sdc $$out/; \
+	done
+	cp upf/ferret_drs.upf $(HANDOFF)/ferret_drs/
+	ls -l $(HANDOFF)/*
 
 # -----------------------------------------------------------------------------
 # Both levels
@@ -206,7 +319,7 @@ check-floorplan-bad:
 # floorplan check on what was placed
 .PHONY: ci-flow
 ci-flow:
-	$(MAKE) UPPER_ABSTRACT_FROM=pdn UPPER_GATE_STAGE=pdn TOP_GATE_STAGE=global GLOBAL_TIMING_DRIVEN=0 \
+	$(MAKE) UPPER_LEF_FROM=pdn UPPER_LIB_FROM=pdn UPPER_GATE_STAGE=pdn TOP_GATE_STAGE=global GLOBAL_TIMING_DRIVEN=0 \
 	    gates-upper gates-top check-floorplan check-floorplan-bad
 
 # -----------------------------------------------------------------------------
@@ -240,6 +353,24 @@ early: $(UPPER_DIR)/placed.odb $(TOP_DIR)/placed.odb
 	signoff run signoff/ferret_drs.toml --early $(TOP_DIR)/placed.odb --out $(SIGNOFF_OUT)/ferret_drs.early
 
 # -----------------------------------------------------------------------------
+# Full sign-off
+# -----------------------------------------------------------------------------
+
+# Every level to GDS and its views, the sign-off command on the partition and
+# then the top, and the project's own checks. Each step runs even when one
+# before it failed, and the target fails at the end if any did.
+OWN_CHECKS = flat-timing ir-sum check-scan check-xprop check-domain-off check-slvt check-floorplan
+
+.PHONY: signoff
+signoff:
+	$(MAKE) handoff
+	failed=""; \
+	signoff run signoff/ferret_upper.toml || failed="$$failed ferret_upper"; \
+	signoff run signoff/ferret_drs.toml || failed="$$failed ferret_drs"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# -----------------------------------------------------------------------------
 # Layout pictures
 # -----------------------------------------------------------------------------
 
@@ -263,6 +394,6 @@ pictures: $(UPPER_DIR)/placed.odb $(TOP_DIR)/placed.odb
 ci:
 	signoff run signoff/ferret_drs.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
 	$(MAKE) ci-flow
-	$(MAKE) UPPER_ABSTRACT_FROM=pdn $(UPPER_LIB_TT) $(UPPER_LIB_FF)
+	$(MAKE) UPPER_LEF_FROM=pdn UPPER_LIB_FROM=pdn $(UPPER_LIB_TT) $(UPPER_LIB_FF)
 	signoff run signoff/ferret_upper.toml --early $(UPPER_DIR)/pdn.odb --out $(SIGNOFF_OUT)/ferret_upper.early
 	signoff run signoff/ferret_drs.toml --early $(TOP_DIR)/global.odb --out $(SIGNOFF_OUT)/ferret_drs.early

@@ -6,7 +6,13 @@
 # Drivers and loads
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# The timing model for integration is written without a driver on the clocks,
+# because write_timing_model adds that driver's delay to every arc.
+if {![info exists ::ferret_timing_model]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk pm_clk}]
+}
 set_load 4 [all_outputs]
 
 # -----------------------------------------------------------------------------

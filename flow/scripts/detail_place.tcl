@@ -12,28 +12,7 @@ estimate_parasitics -placement
 
 repair_design
 
-# Buffers from timing-driven placement and repair join no group. Those that
-# stand in a placement region, or east of it in the partition that it
-# borders, join its group, because the legalizer would otherwise move them
-# across a macro, away from their loads.
-foreach group [[block] getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} continue
-    set boxes [$region getBoundaries]
-    set joined 0
-    foreach inst [[block] getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
-        lassign [$inst getLocation] x y
-        foreach box $boxes {
-            if {$x >= [$box xMin] && $y >= [$box yMin] && $y < [$box yMax]} {
-                $group addInst $inst
-                incr joined
-                break
-            }
-        }
-    }
-    puts "cells joining [$group getName]: $joined"
-}
+join_region_groups
 
 # Buffers that timing-driven placement left over a macro column may need more
 # than the default reach to find a row

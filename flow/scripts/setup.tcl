@@ -18,20 +18,27 @@ suppress_message STA 1212
 # Views
 # -----------------------------------------------------------------------------
 
-# Liberty of one corner (SS, TT or FF) for every Vt in use. The SRAM macros
-# and the partition's abstract come in the same session.
-proc read_views {corner} {
+# Liberty of one corner (SS, TT or FF), or of several for repair, for every
+# Vt in use. The SRAM macros and the partition's abstract come in the same
+# session.
+proc read_views {args} {
     global platform level link_macro cursor_macro
-    foreach vt $::env(ASAP7_USE_VT) {
-        set pattern "$platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${corner}_nldm_2*.lib*"
-        foreach lib [lsort [glob $pattern]] {
-            read_liberty $lib
-        }
+    if {[llength $args] > 1} {
+        define_corners {*}$args
     }
-    read_liberty $platform/lib/NLDM/$link_macro.lib
-    read_liberty $platform/lib/NLDM/$cursor_macro.lib
-    if {$level eq "ferret_drs"} {
-        read_liberty $::env(UPPER_LIB_$corner)
+    foreach corner $args {
+        set option [expr {[llength $args] > 1 ? [list -corner $corner] : {}}]
+        foreach vt $::env(ASAP7_USE_VT) {
+            foreach {kind date} {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122 SEQ 220123} {
+                set lib [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_${date}.lib*]
+                read_liberty {*}$option $lib
+            }
+        }
+        read_liberty {*}$option $platform/lib/NLDM/$link_macro.lib
+        read_liberty {*}$option $platform/lib/NLDM/$cursor_macro.lib
+        if {$level eq "ferret_drs"} {
+            read_liberty {*}$option $::env(UPPER_LIB_$corner)
+        }
     }
     foreach pattern $::env(DONT_USE_CELLS) {
         set_dont_use [get_lib_cells -quiet $pattern]
@@ -206,6 +213,31 @@ proc bump_column_x0 {} {
         set x [expr {$x - $bump_pitch}]
     }
     return $x
+}
+
+# Buffers from timing-driven placement and repair join no group. Those that
+# stand in a placement region, or east of it in the partition that it
+# borders, join its group, because the legalizer would otherwise move them
+# across a macro, away from their loads.
+proc join_region_groups {} {
+    foreach group [[block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        set boxes [$region getBoundaries]
+        set joined 0
+        foreach inst [[block] getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+            lassign [$inst getLocation] x y
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+        puts "cells joining [$group getName]: $joined"
+    }
 }
 
 # -----------------------------------------------------------------------------

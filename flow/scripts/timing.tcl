@@ -9,9 +9,25 @@ set mode  $::env(MODE)
 
 read_db $level_dir/$stage.odb
 read_views SS
-read_constraints $::env(SDC)
-set_parasitics
-estimate_parasitics -placement
+if {$stage in {placed scan}} {
+    read_constraints $::env(SDC)
+    set_parasitics
+    estimate_parasitics -placement
+    set parasitics "placement parasitics, ideal clocks"
+} else {
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
+    set_parasitics
+    set_wire_rc -clock -layer M5
+    if {$stage eq "cts"} {
+        estimate_parasitics -placement
+        set parasitics "placement parasitics, propagated clocks"
+    } else {
+        read_spef $level_dir/$stage.SS.spef
+        set parasitics "extracted parasitics, propagated clocks"
+    }
+}
 
 set report_dir $level_dir/reports
 file mkdir $report_dir
@@ -22,7 +38,7 @@ set report $report_dir/timing_${stage}_$mode.rpt
 # -----------------------------------------------------------------------------
 
 sta::redirect_file_begin $report
-puts "$level $stage, mode $mode, SS with placement parasitics"
+puts "$level $stage, mode $mode, SS with $parasitics"
 puts ""
 report_tns
 report_wns

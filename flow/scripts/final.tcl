@@ -1,0 +1,41 @@
+# =============================================================================
+# final.tcl  fill, extraction and hand-off netlist and DEF
+# =============================================================================
+
+source flow/scripts/setup.tcl
+
+read_db $level_dir/routed.odb
+read_views SS
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+set fill_cells {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_L
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+save_stage final
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so both corners share one SPEF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/final.SS.spef
+foreach corner {TT FF} {
+    file copy -force $level_dir/final.SS.spef $level_dir/final.$corner.spef
+}
+
+# -----------------------------------------------------------------------------
+# Netlist and DEF
+# -----------------------------------------------------------------------------
+
+set physical_cells {TAPCELL* FILLER* DECAP*}
+write_verilog -remove_cells $physical_cells $level_dir/final.v
+write_def $level_dir/final.def

@@ -1,0 +1,58 @@
+# =============================================================================
+# global_route.tcl  global route and repair on its parasitics
+# =============================================================================
+
+source flow/scripts/setup.tcl
+
+read_db $level_dir/cts.odb
+read_views SS FF
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_parasitics
+set_wire_rc -clock -layer M5
+
+set report_dir $level_dir/reports
+file mkdir $report_dir
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
+global_route -congestion_iterations 50 \
+    -congestion_report_file $report_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "global route, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 8 -allow_setup_violations
+join_region_groups
+detailed_placement -max_displacement {60 40}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+puts "global route, after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+global_connect
+save_stage grouted
+
