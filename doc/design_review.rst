@@ -160,9 +160,12 @@ numbers refer to the specification.
        power-up while the regulator ramps VDD_Q. The power run showed it
        once when the status push moved by a cycle.
      - serious
-     - Open. The reload must keep a rise that is in flight as it keeps a
-       drop, without taking an undefined request at a cold start.
-     - open, listed in the sign-off open items
+     - A core reset alone keeps the core's request, and the pm_q_on_req
+       register holds while the core is in reset. The core clears its
+       request on a synchronized flag that both resets cleared the
+       register (interface datasheet, section 7.3).
+     - bench power run (core reset sweeps) and resets run (both resets at
+       the shortest overlap)
 
 3 Budgets that closed
 =====================

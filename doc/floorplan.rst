@@ -236,8 +236,68 @@ Electrical repair (repair_design) and detailed placement follow. Synthesis
 maps for delay against the SS libraries with LVT, RVT and SLVT cells, LVT for
 the flops.
 
-8 Runs
-======
+8 Scan chains
+=============
+
+The chains are stitched after detailed placement by flow/scripts/scan.tcl.
+The scan flops of each level are cut into vertical strips of equal count, one
+strip a chain, and each chain runs up its strip row by row, turning at the
+end of each row. Every chain gets an input buffer at its ``scan_in`` pin and
+an output buffer in place of the tie cell at its ``scan_out`` pin, and
+``scan_en`` gets one buffer ahead of its repaired tree. No chain may end on
+the first stage of a synchronizer, so such a flop is moved off the end. The
+chain list is written to ``scan_chains.json`` in the level's build folder.
+
+The chains of each level are listed below. Chains 18 and 19 of the top pass
+through the partition's own chains 0 and 1.
+
+=======  ===========  ==================  =============================
+Level    Chains       Clock               Flops per chain
+=======  ===========  ==================  =============================
+top      0 to 16      ``core_clk``        643 or 644
+top      17           ``pm_clk``          12
+upper    0 and 1      ``core_clk``        505
+=======  ===========  ==================  =============================
+
+The ``pm_clk`` registers have a chain of their own, so that no chain changes
+clock and none needs a lockup latch. The ``pm_request`` register stays out of
+every chain.
+
+9 Clock tree
+============
+
+The tree is built by flow/scripts/cts.tcl on LVT buffers (BUFx4, BUFx8 and
+BUFx12, with BUFx12 at the root), with clock wires estimated on M5 and routed
+on M4 to M7. The SRAM clock pins are taken off the clock net while the tree
+is built, because the tree builder would give them a macro tree of their own,
+and each is then joined to the nearest leaf net of the register tree. At the
+top, the partition's clock pin hangs behind the clock gate
+``u_upper_clock_gate``.
+
+Once the tree exists, the SDC is read again, so that the port budgets count
+from the propagated mean arrival, and setup and then hold are repaired at SS
+and FF together. ``scan_en`` is left free during repair, so that shift paths
+get their hold repair with the functional ones. Each SRAM macro mirrored in y
+(MX or R180) is placed 24 nm lower than its row grid gives, because its pins
+would otherwise fall half an M4 pitch off the tracks.
+
+flow/scripts/clock_report.tcl reports the clock arrival at the registers of
+port paths, at the macros and at all registers, for one corner a run.
+
+10 Routing and views
+====================
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with
+capacity reductions of 45% on M2, 35% on M3 and 25% above. Timing is repaired
+again on global-route parasitics, and detailed routing follows with up to 64
+iterations. Fill and decap cells are inserted after routing, the layout is
+extracted with the kit's rules (one set for every corner), and the GDS is
+merged by KLayout from the DEF. The partition's LEF comes from its placed
+database, which already obstructs every routing layer, and its Liberty views
+come from the final database, one corner a session.
+
+11 Runs
+=======
 
 The runs listed below are those of the project's run table that this
 datasheet draws on. They ran at SS with placement parasitics and ideal clocks,

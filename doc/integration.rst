@@ -93,12 +93,16 @@ off and the partition clock runs, so VDD_Q must be on before scan or memory
 BIST starts. Scan shifts at 100 MHz on ``core_clk`` and ``pm_clk`` with
 ``scan_en`` high and both resets held inactive. The chains are listed below.
 
-==========  =====================  ===========
-Chains      Logic                  Supply
-==========  =====================  ===========
-0 to 17     always-on              VDD
-18 and 19   partition              VDD_Q
-==========  =====================  ===========
+==========  =====================  ===========  ===========
+Chains      Logic                  Clock        Supply
+==========  =====================  ===========  ===========
+0 to 16     always-on              core_clk     VDD
+17          always-on              pm_clk       VDD
+18 and 19   partition              core_clk     VDD_Q
+==========  =====================  ===========  ===========
+
+The scan flops have an inverting output only, so each flop inverts the data
+that it passes on.
 
 Memory BIST tests every bank whose rail is on, so the four link banks and two
 cursor banks of the upper half are tested only with VDD_Q on (interface
@@ -115,16 +119,20 @@ View          Content
 ============  ===============================================================
 GDS           layout of ``ferret_drs`` with ``ferret_upper`` inside
 LEF           abstract with signal pins, supply pins on M9 and obstructions
-Liberty       one file for each corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+Liberty       one file for each corner: SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
 Netlist       final Verilog netlist of both levels
 SPEF          parasitics of both levels for each corner
-SDC           one file for each mode: func, func_qoff and shift
+SDC           one file for each mode (func, func_qoff and shift) with the
+              files they source
 UPF           power intent of the two domains, from ``upf/ferret_drs.upf``
 Pin order     pins of each edge in order
 ============  ===============================================================
 
 The SRAM macros have a typical timing view only, so the Liberty views are
-estimates for paths through them.
+estimates for paths through them. The Liberty views are written without a
+driving cell on the clocks. The SDC files take their port budgets from the
+mean clock arrival through ``at_mean_arrival``, which the sign-off tool's
+``sdc.tcl`` provides.
 
 8 Routing and IR drop
 =====================

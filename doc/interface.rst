@@ -320,9 +320,10 @@ the sequence ends.
 A reset of one domain alone never switches VDD_Q. The register behind
 ``pm_q_on_req`` is cleared only while both resets are asserted. A core reset
 alone keeps the core's power request, so a rise or a drop that is still on its
-way to that register completes its handshake. The core clears its request only
-when the pm domain reports, through a synchronizer, that both resets have
-cleared the register. If the request is 1, the block comes up with upper-half enable 1, the upper half isolated and in
+way to that register completes its handshake, within 6 ``pm_clk`` cycles of
+the release. The register holds while the core is in reset. The core clears
+its request only when the pm domain reports, through a synchronizer, that both
+resets have cleared the register. If the request is 1, the block comes up with upper-half enable 1, the upper half isolated and in
 reset, and runs the end of power-up, which waits for the rail to be reported
 on. If it is 0, the block comes up with the upper half off and upper-half
 enable 0. A pm reset alone restarts the handshake logic, which reports

@@ -235,12 +235,13 @@ once at its port before it fans out.
 A core reset empties the queue state bitmap, the tenant lists, the WRR state,
 the visit pipeline, the request and status queues and the credit count, and
 returns the configuration registers to their reset values. Memory contents are
-left as they are (section 4.2). During core reset the sequencer reloads its
-power request from the ``pm_q_on_req`` register through a synchronizer, and
-keeps a drop that has not reached the register yet. The register itself follows
-the core's request and rises again only after the rail has been seen off. The
-pair therefore holds its value through a core reset, and the register is
-cleared only when both resets are asserted (DR-6, DR-12). The sequencer leaves
+left as they are (section 4.2). A core reset alone keeps the sequencer's power
+request, and the ``pm_q_on_req`` register holds while the core is in reset, so
+a change that was on its way completes just after the release. The register
+follows the core's request otherwise and rises again only after the rail has
+been seen off. It is cleared only when both resets are asserted, and the
+sequencer clears its own request when a synchronized flag from the pm domain
+reports that clear (DR-6, DR-12, DR-17). The sequencer leaves
 reset with the partition isolated and in reset, and either finishes power-up or
 stays off, as the interface datasheet, section 7.3, states.
 
@@ -546,9 +547,12 @@ config      quantum, weight and MRRS writes, WRR shares and extra quanta (DR-14)
 boundary    MRRS and page cuts, lengths at their limits, each refusal reason,
             remaining-length carry (DR-16)
 power       VDD_Q off and on by the handshake, flushing, a pm reset during each
-            sequence, a core reset during power-down (DR-9, DR-12)
-resets      each reset alone in mid-traffic and a transfer in the first cycle
-            after it ends, credits across a core reset (DR-6, DR-8)
+            sequence, core resets swept over the cycles after a power request
+            rises or falls (DR-9, DR-12, DR-17)
+resets      a cold start at the shortest reset overlap, each reset alone in
+            mid-traffic and a transfer in the first cycle after it ends,
+            credits across a core reset, both resets during each sequence
+            (DR-6, DR-8, DR-17)
 mbist       March C- on all twelve macros, then normal traffic
 hazards     new head equal to the tail, link writes in flight to upper queues,
             doorbells meeting visits, doorbells held off by one-bank visits

@@ -407,6 +407,13 @@ package ferret_model;
       endcase
     endfunction
 
+    // A power request that was on its way when the core reset came has
+    // reached pm_q_on_req, and the block takes it as its own
+    function void request_arrived(bit power_request);
+      upper_enable = power_request;
+      upper_state  = power_request ? UPPER_UP : UPPER_OFF;
+    endfunction
+
     function void set_upper(int unsigned cycle, bit enable);
       upper_enable = enable;
       if (upper_state == UPPER_ON && !enable) begin

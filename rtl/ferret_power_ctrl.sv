@@ -64,13 +64,15 @@ module ferret_power_ctrl (
   // Request register
   // Cleared only while both resets are asserted, so a reset of one domain
   // never switches VDD_Q. It changes only while the synchronized acknowledge
-  // equals it, so a request that a core reset withdraws early still runs a
-  // full four-phase handshake with the regulator. Keep it out of scan chains,
-  // so no scan pattern is left to switch the rail when test_mode falls.
+  // equals it, so every change runs a full four-phase handshake with the
+  // regulator, and it holds while the core is in reset, because the request
+  // synchronizer can still carry a request from before both resets cleared
+  // it. Keep it out of scan chains, so no scan pattern is left to switch the
+  // rail when test_mode falls.
   always_ff @(posedge pm_clk) begin
     if (!pm_rst_n && !core_running_pm) begin
       pm_request <= 1'b0;
-    end else if (pm_request == ack_pm) begin
+    end else if (core_running_pm && pm_request == ack_pm) begin
       pm_request <= request_pm;
     end
   end

@@ -14,6 +14,10 @@ module ferret_tb;
 
   localparam real PM_PERIOD_NS = 20.0;
 
+  // A power request on its way crosses a two-flop synchronizer and the
+  // pm_q_on_req register, so it arrives within a few pm_clk cycles
+  localparam real REQUEST_WINDOW_NS = 6.0 * PM_PERIOD_NS;
+
   real  period_ns;
   logic core_clk   = 1'b0;
   logic pm_clk     = 1'b0;
@@ -151,8 +155,11 @@ module ferret_tb;
   int unsigned refused_count = 0;
 
   // Power handshake history
-  realtime settle_from = 0;
-  bit      settled = 1'b0;
+  realtime     settle_from = 0;
+  bit          settled = 1'b0;
+  bit          both_reset = 1'b1;
+  bit          request_moved = 1'b0;
+  int unsigned request_window_end = 0;
 
   always @(pm_q_on_req or pm_q_on_ack or pm_rst_n) begin
     if (pm_q_on_req && pm_q_on_ack && pm_rst_n) begin
@@ -175,6 +182,7 @@ module ferret_tb;
   bit         offered = 1'b0;
   bit         power_checks = 1'b0;
   bit         previous_request = 1'b0;
+  bit         settling = 1'b0;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -247,8 +255,22 @@ module ferret_tb;
         end
       end
 
+      // A core reset alone keeps the core's power request, so a change that
+      // was on its way to pm_q_on_req may still arrive, once, until a few
+      // pm_clk cycles after the release. With both resets asserted the
+      // request is undefined until the core is released.
+      if (in_reset && !pm_rst_n)
+        both_reset = 1'b1;
+      settling = both_reset && (in_reset || previous_reset);
+      if (pm_q_on_req != previous_request && !settling && cycle <= request_window_end) begin
+        if (request_moved)
+          fail("pm_q_on_req changed twice after a core reset");
+        request_moved = 1'b1;
+        model.request_arrived(pm_q_on_req);
+      end
+
       // Power request against the state the status words have shown
-      if (power_checks) begin
+      if (power_checks && !settling) begin
         if (model.upper_state == UPPER_ON && !pm_q_on_req)
           fail("pm_q_on_req low with the upper half on");
         if (model.upper_state == UPPER_OFF && pm_q_on_req)
@@ -266,11 +288,21 @@ module ferret_tb;
       end
     end
 
-    // Reset release: the model restarts with the power request of the pm domain
+    // Reset edges: the model restarts with the power request of the pm domain
+    if (in_reset && !previous_reset) begin
+      both_reset         = !pm_rst_n;
+      request_moved      = 1'b0;
+      request_window_end = 32'hFFFF_FFFF;
+    end
     if (!in_reset && previous_reset) begin
       release_cycle = cycle;
-      if (checking)
+      if (checking) begin
+        if (both_reset && pm_q_on_req !== 1'b0)
+          fail("pm_q_on_req not low when the core left a reset of both domains");
         model.reset_core(cycle, pm_q_on_req);
+      end
+      request_window_end = both_reset ? 0 : cycle + int'(REQUEST_WINDOW_NS / period_ns);
+      both_reset         = 1'b0;
     end
 
     previous_st_hold = st_valid && !st_ready && !outputs_reset && !in_reset;
@@ -399,10 +431,27 @@ module ferret_tb;
     tick(180);
     if (pm_q_on_req)
       fail("pm_q_on_req high with both resets asserted");
+    pm_rst_n = 1'b1;
+    tick(6);
     core_rst_n = 1'b1;
-    pm_rst_n   = 1'b1;
     tick(4);
     power_checks = 1'b1;
+  endtask
+
+  // Both resets at the shortest overlap that the datasheet allows: 4 pm_clk
+  // cycles together, and core_rst_n released 4 core_clk cycles after pm_rst_n
+  task automatic reset_overlapped();
+    realtime start;
+    core_rst_n = 1'b0;
+    pm_rst_n   = 1'b0;
+    start = $realtime;
+    tick(4);
+    checking = 1'b1;
+    #(start + 4.0 * PM_PERIOD_NS - $realtime);
+    @(negedge core_clk);
+    pm_rst_n = 1'b1;
+    tick(4);
+    core_rst_n = 1'b1;
   endtask
 
   task automatic pulse_core_reset(int cycles);
@@ -1071,13 +1120,100 @@ module ferret_tb;
   endtask
 
   // =========================================================================
+  // Core reset with the power request on its way (DR-17)
+  // =========================================================================
+
+  localparam int REQUEST_SWEEP_OFFSETS = 48;
+
+  // Block up with its request high
+  task automatic check_came_up_on(int unsigned on_words, int unsigned off_words, string what);
+    int unsigned upper_requests;
+    wait_count(upper_on_count, on_words + 1, 3000, $sformatf("UPPER_ON after %s", what));
+    if (!pm_q_on_ack)
+      fail($sformatf("UPPER_ON after %s with the rail off", what));
+    upper_requests = upper_request_count;
+    setup_queue(1090, 7, 0, 64'h9_0000_0000 + longint'(cycle) * 64'h1_0000);
+    ring(1090, 128 * 3);
+    wait_quiet(1000);
+    if (upper_request_count == upper_requests)
+      fail($sformatf("no upper queue scheduled after %s", what));
+    if (upper_off_count != off_words)
+      fail($sformatf("UPPER_OFF after %s", what));
+  endtask
+
+  // Block up with its request low
+  task automatic check_came_up_off(int unsigned on_words, int unsigned off_words, string what);
+    int unsigned refusals;
+    hold_request(1'b0, 200);
+    wait_acknowledge(1'b0, 2000);
+    refusals = refused_count + 1;
+    setup_queue(1091, 7, 0, 64'hA_0000_0000);
+    ring_refused(1091, 7, 100);
+    wait_count(refused_count, refusals, 200, $sformatf("REFUSED word after %s", what));
+    if (upper_on_count != on_words || upper_off_count != off_words)
+      fail($sformatf("power word after %s", what));
+  endtask
+
+  // The core is reset at each offset after a SET_UPPER beat was taken. The
+  // block keeps its own request, which pm_q_on_req shows once a change on
+  // its way has arrived, and must come up as that request says.
+  task automatic sweep_enable_reset(bit enable);
+    int on_way;
+    int came_up;
+    int early_ups;
+    on_way    = 0;
+    came_up   = 0;
+    early_ups = 0;
+    for (int offset = 0; offset < REQUEST_SWEEP_OFFSETS; offset += 2) begin
+      int unsigned accepts;
+      int unsigned on_words;
+      int unsigned off_words;
+      bit          request_before;
+      string       what;
+      flush_ingress();
+      on_words  = upper_on_count;
+      off_words = upper_off_count;
+      accepts   = accept_count + 1;
+      configure(OP_SET_UPPER, 0, enable);
+      wait_count(accept_count, accepts, 200, "SET_UPPER beat");
+      tick(offset);
+      request_before = pm_q_on_req;
+      pulse_core_reset(4 + 6 * (offset % 3));
+      tick(int'(REQUEST_WINDOW_NS / period_ns) + 2);
+      what = $sformatf("a core reset %0d cycles after SET_UPPER %0d", offset, enable);
+      if (pm_q_on_req != request_before)
+        on_way++;
+      if (pm_q_on_req) begin
+        came_up++;
+        check_came_up_on(on_words, off_words, what);
+        if (enable)
+          power_down(2000);
+      end
+      else if (!enable && pm_q_on_ack && offset % 4 == 0) begin
+        // Power-up while the rail still falls
+        early_ups++;
+        power_up();
+      end
+      else begin
+        check_came_up_off(on_words, off_words, what);
+        if (!enable)
+          power_up();
+      end
+    end
+    $display("power: core reset 0 to %0d cycles after SET_UPPER %0d, %0d requests on their way, %0d came up on, %0d powered up with the rail falling",
+             REQUEST_SWEEP_OFFSETS - 2, enable, on_way, came_up, early_ups);
+    if (on_way == 0)
+      fail($sformatf("no core reset met a request on its way after SET_UPPER %0d", enable));
+  endtask
+
+  // =========================================================================
   // power: handshake, flush, pm reset and core reset in mid-sequence
   // =========================================================================
 
   task automatic test_power();
     int unsigned refusals;
     int unsigned upper_requests;
-    watchdog_cycles = 24000;
+    watchdog_cycles = 70000;
     reset_both();
     model.pop_window = 48;
 
@@ -1178,6 +1314,33 @@ module ferret_tb;
     setup_queue(9, 4, 0, 64'h8_0000_0000);
     ring(9, 128 * 40);
     wait_quiet(2000);
+
+    // Power-down with the upper tenant's turns spread out by sixteen busy
+    // lower tenants, so that most upper queues have their next visit well
+    // after the enable write, where the model can tell that it must flush
+    configure(OP_SET_MRRS, 0, 0);
+    configure(OP_SET_QUANTUM, 0, 256);
+    tick(10);
+    for (int t = 0; t < 16; t++) begin
+      setup_queue(200 + t, 10 + t, 0, 64'hB_0000_0000 + t * 64'h100_0000);
+      ring(200 + t, 128 * 100);
+    end
+    for (int k = 0; k < 8; k++) begin
+      setup_queue(1300 + k, 30, 0, 64'hC_0000_0000 + k * 64'h100_0000);
+      ring(1300 + k, 64'h10_0000);
+    end
+    flush_ingress();
+    tick(300);
+    power_down();
+    wait_quiet(4000);
+
+    // Core reset with a rise and with a drop of the request on its way
+    ramp_up_cycles   = 4;
+    ramp_down_cycles = 10;
+    sweep_enable_reset(1'b1);
+    sweep_enable_reset(1'b0);
+    ramp_up_cycles   = 25;
+    ramp_down_cycles = 20;
     model.final_check(1'b1, 0);
   endtask
 
@@ -1201,8 +1364,13 @@ module ferret_tb;
     int unsigned refusals;
     int unsigned requests;
     int unsigned upper_requests;
-    watchdog_cycles = 20000;
-    reset_both();
+    watchdog_cycles = 40000;
+
+    // Cold start at the shortest overlap
+    reset_overlapped();
+    tick(4);
+    power_checks = 1'b1;
+    check_came_up_off(0, 0, "a cold start");
     power_up();
     configure(OP_SET_MRRS, 0, 0);
     configure(OP_SET_QUANTUM, 0, 256);
@@ -1268,7 +1436,45 @@ module ferret_tb;
     wait_count(refused_count, refusals + 1, 100, "REFUSED word after a core reset");
     hold_request(1'b0, 200);
     wait_quiet(2000);
+
+    // Both resets with the rail on and with a rise or a drop of the request
+    // on its way. This stands for a cold start whose request flop powers up
+    // set, which the random start of a run reaches only now and then.
+    ramp_up_cycles   = 4;
+    ramp_down_cycles = 4;
+    power_up();
+    overlapped_reset_after_enable(1'b1, -1);
+    for (int offset = 0; offset < REQUEST_SWEEP_OFFSETS; offset += 4) begin
+      overlapped_reset_after_enable(1'b1, offset);
+      power_up();
+      overlapped_reset_after_enable(1'b0, offset);
+    end
+    ramp_up_cycles   = 25;
+    ramp_down_cycles = 20;
     model.final_check(1'b1, 0);
+  endtask
+
+  // Both resets after a SET_UPPER beat, or with none for a negative offset
+  task automatic overlapped_reset_after_enable(bit enable, int offset);
+    int unsigned accepts;
+    int unsigned on_words;
+    int unsigned off_words;
+    string       what;
+    flush_ingress();
+    if (offset >= 0) begin
+      accepts = accept_count + 1;
+      configure(OP_SET_UPPER, 0, enable);
+      wait_count(accept_count, accepts, 200, "SET_UPPER beat");
+      tick(offset);
+      what = $sformatf("both resets %0d cycles after SET_UPPER %0d", offset, enable);
+    end
+    else
+      what = "both resets with the rail on";
+    on_words  = upper_on_count;
+    off_words = upper_off_count;
+    reset_overlapped();
+    tick(2);
+    check_came_up_off(on_words, off_words, what);
   endtask
 
   // =========================================================================
