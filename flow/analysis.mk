@@ -1,0 +1,115 @@
+# =============================================================================
+# analysis.mk  flat timing of both levels and their summed IR drop
+# =============================================================================
+
+# The Makefile includes this file ahead of its own folders, so those folders
+# appear only in recipes, where they are expanded late.
+
+STA = sta -no_init -no_splash -exit
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+
+FLAT_CORNERS ?= SS TT FF
+FLAT_MODES   ?= func func_qoff shift
+
+# Final netlists and parasitics from each level's sign-off run
+FLAT_TOP_OUT   ?= $(SIGNOFF_OUT)/ferret_drs
+FLAT_UPPER_OUT ?= $(SIGNOFF_OUT)/ferret_upper
+FLAT_DIR       ?= $(BUILD)/flat_timing
+
+# Placed netlists with estimated parasitics, while no level is routed
+FLAT_VIEWS      ?= $(BUILD)/flat_views
+FLAT_PLACED_DIR ?= $(BUILD)/flat_timing_placed
+
+# One sta session for each mode and corner. Every session leaves a summary,
+# and the target fails unless each summary ends in PASS.
+# $(1) top's folder, $(2) partition's folder, $(3) parasitics, $(4) reports
+define flat_timing
+	rm -rf $(4)
+	mkdir -p $(4)
+	@failed=""; \
+	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	    run=$${mode}_$$corner; \
+	    echo "flat timing $$mode $$corner"; \
+	    CORNER=$$corner MODE=$$mode TOP_OUT=$(1) UPPER_OUT=$(2) PARASITICS=$(3) REPORT_DIR=$(4) \
+	        $(STA) scripts/flat_timing.tcl > $(4)/$$run.log 2>&1; \
+	    status=$$?; \
+	    [ -s $(4)/$$run.summary ] || echo "FAIL $$mode $$corner: sta stopped, see $(4)/$$run.log" > $(4)/$$run.summary; \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $(4)/$$run.summary | grep -q '^PASS'; then failed="$$failed $$run"; fi; \
+	    { cat $(4)/$$run.summary; echo; } >> $(4)/summary.txt; \
+	done; done; \
+	cat $(4)/summary.txt; \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+endef
+
+.PHONY: flat-timing flat-timing-placed flat-timing-bad
+
+flat-timing:
+	$(call flat_timing,$(FLAT_TOP_OUT),$(FLAT_UPPER_OUT),extracted,$(FLAT_DIR))
+
+flat-timing-placed:
+	mkdir -p $(FLAT_VIEWS)
+	$(UPPER_ENV) VIEW_DIR=$(FLAT_VIEWS)/ferret_upper $(OPENROAD) scripts/flat_placed_views.tcl \
+	    > $(FLAT_VIEWS)/ferret_upper.log 2>&1
+	$(TOP_ENV) VIEW_DIR=$(FLAT_VIEWS)/ferret_drs $(OPENROAD) scripts/flat_placed_views.tcl \
+	    > $(FLAT_VIEWS)/ferret_drs.log 2>&1
+	$(call flat_timing,$(FLAT_VIEWS)/ferret_drs,$(FLAT_VIEWS)/ferret_upper,estimated,$(FLAT_PLACED_DIR))
+
+# The script must stop on a missing SPEF and on a partition netlist that does
+# not link, each with its own message. Two small netlists stand in for the
+# levels, since neither case reaches the parasitics.
+FLAT_BAD = $(BUILD)/flat_timing_bad
+
+flat-timing-bad:
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)/top/layout $(FLAT_BAD)/top/parasitics $(FLAT_BAD)/upper/layout $(FLAT_BAD)/upper/parasitics
+	echo "module ferret_drs (core_clk); input core_clk; ferret_upper u_upper (.core_clk(core_clk)); endmodule" \
+	    > $(FLAT_BAD)/top/layout/final.v
+	echo "module ferret_other (core_clk); input core_clk; endmodule" > $(FLAT_BAD)/upper/layout/final.v
+	touch $(FLAT_BAD)/top/parasitics/SS.spef
+	! CORNER=SS MODE=func TOP_OUT=$(FLAT_BAD)/top UPPER_OUT=$(FLAT_BAD)/upper REPORT_DIR=$(FLAT_BAD)/no_spef \
+	    $(STA) scripts/flat_timing.tcl > $(FLAT_BAD)/no_spef.log 2>&1
+	grep -q '^FAIL func SS: missing .*upper/parasitics/SS.spef' $(FLAT_BAD)/no_spef.log
+	touch $(FLAT_BAD)/upper/parasitics/SS.spef
+	! CORNER=SS MODE=func TOP_OUT=$(FLAT_BAD)/top UPPER_OUT=$(FLAT_BAD)/upper REPORT_DIR=$(FLAT_BAD)/no_module \
+	    $(STA) scripts/flat_timing.tcl > $(FLAT_BAD)/no_module.log 2>&1
+	grep -q '^FAIL func SS: link:' $(FLAT_BAD)/no_module.log
+	@echo "flat timing fails on the bad cases as it should"
+
+# -----------------------------------------------------------------------------
+# Summed IR drop
+# -----------------------------------------------------------------------------
+
+IR_TOP_REPORT   ?= $(SIGNOFF_OUT)/ferret_drs/report.json
+IR_UPPER_REPORT ?= $(SIGNOFF_OUT)/ferret_upper/report.json
+
+.PHONY: ir-sum ir-sum-bad
+
+ir-sum:
+	python3 scripts/ir_sum.py --top $(IR_TOP_REPORT) --partition $(IR_UPPER_REPORT) \
+	    --config signoff/ferret_drs.toml --bumps flow/top/bumps.csv
+
+# A partition run without its ground figure, then one whose drop takes the
+# sum over the limit
+IR_BAD = $(BUILD)/ir_sum_bad
+
+ir-sum-bad:
+	mkdir -p $(IR_BAD)
+	@echo '{"top": "ferret_drs", "checks": {"ir": {"items": [' \
+	    '{"name": "drop/VDD_Q", "status": "pass", "text": "1.5 % (at most 2), 10.5 mV at top_cell (1, 1)"},' \
+	    '{"name": "drop/VSS", "status": "pass", "text": "1.9 % (at most 2), 13.3 mV at top_cell (1, 1)"}]}}}' \
+	    > $(IR_BAD)/top.json
+	@echo '{"top": "ferret_upper", "checks": {"ir": {"items": [' \
+	    '{"name": "drop/VDD", "status": "pass", "text": "0.3 % (at most 0.4), 2.1 mV at upper_cell (1, 1)"}]}}}' \
+	    > $(IR_BAD)/no_ground.json
+	@echo '{"top": "ferret_upper", "checks": {"ir": {"items": [' \
+	    '{"name": "drop/VDD", "status": "pass", "text": "0.3 % (at most 0.4), 2.1 mV at upper_cell (1, 1)"},' \
+	    '{"name": "drop/VSS", "status": "fail", "text": "0.6 % (at most 0.4), 4.2 mV at upper_cell (1, 1)"}]}}}' \
+	    > $(IR_BAD)/over.json
+	! python3 scripts/ir_sum.py --top $(IR_BAD)/top.json --partition $(IR_BAD)/no_ground.json > $(IR_BAD)/no_ground.log
+	grep -q '^FAIL missing figure drop/VSS' $(IR_BAD)/no_ground.log
+	! python3 scripts/ir_sum.py --top $(IR_BAD)/top.json --partition $(IR_BAD)/over.json > $(IR_BAD)/over.log
+	grep -q '^FAIL VSS drops 2.500% at peak power' $(IR_BAD)/over.log
+	@echo "IR sum fails on the bad cases as it should"
