@@ -9,7 +9,7 @@ PYTHON_EXE          ?= python3
 export RTL_DIR      ?= rtl
 
 include flow/settings.mk
--include flow/checks.mk flow/analysis.mk
+include flow/checks.mk flow/analysis.mk
 
 BUILD ?= build/flow
 
@@ -321,6 +321,7 @@ check-floorplan-bad:
 ci-flow:
 	$(MAKE) UPPER_LEF_FROM=pdn UPPER_LIB_FROM=pdn UPPER_GATE_STAGE=pdn TOP_GATE_STAGE=global GLOBAL_TIMING_DRIVEN=0 \
 	    gates-upper gates-top check-floorplan check-floorplan-bad
+	$(MAKE) check-floorplan-chains-bad check-slvt-bad ir-sum-bad
 
 # -----------------------------------------------------------------------------
 # Bump plan
@@ -330,6 +331,12 @@ ci-flow:
 .PHONY: bumps
 bumps: $(TOP_DIR)/pdn.odb
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV) BUMP_FILE=flow/top/bumps.csv,flow/scripts/bump_plan.tcl,bump_plan)
+
+# The supply source points of both sign-off configurations, printed for
+# pasting into their [power] tables
+.PHONY: power-sources
+power-sources: $(TOP_DIR)/pdn.odb
+	ODB=$< BUMP_FILE=flow/top/bumps.csv $(OPENROAD) scripts/power_sources.tcl
 
 # -----------------------------------------------------------------------------
 # Sign-off runs
@@ -367,7 +374,9 @@ signoff:
 	failed=""; \
 	signoff run signoff/ferret_upper.toml || failed="$$failed ferret_upper"; \
 	signoff run signoff/ferret_drs.toml || failed="$$failed ferret_drs"; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) SCAN_STAGE=final UPPER_GATE_STAGE=final TOP_GATE_STAGE=final $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # -----------------------------------------------------------------------------
@@ -392,7 +401,7 @@ pictures: $(UPPER_DIR)/placed.odb $(TOP_DIR)/placed.odb
 # of both levels on what CI placed
 .PHONY: ci
 ci:
-	signoff run signoff/ferret_drs.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/ferret_drs.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 	$(MAKE) ci-flow
 	$(MAKE) UPPER_LEF_FROM=pdn UPPER_LIB_FROM=pdn $(UPPER_LIB_TT) $(UPPER_LIB_FF)
 	signoff run signoff/ferret_upper.toml --early $(UPPER_DIR)/pdn.odb --out $(SIGNOFF_OUT)/ferret_upper.early

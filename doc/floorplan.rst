@@ -202,8 +202,8 @@ M2     0.018        0.54         rows        VDD, VSS
 M5     0.120        5.4          vertical    VDD, VSS
 M6     0.288        5.4          horizontal  VDD, VSS
 M7     0.544        10.8         vertical    VDD, VSS (partition pins)
-M8     1.6          25           horizontal  VDD, VSS, VDD_Q, full width
-M9     1.6          25           vertical    VDD, VSS over the always-on area,
+M8     2.0          10.8         horizontal  VDD, VSS, VDD_Q, full width
+M9     2.0          8.333        vertical    VDD, VSS over the always-on area,
                                              VDD_Q, VSS over the partition
 =====  ===========  ===========  ==========  =================================
 
@@ -213,16 +213,24 @@ SRAM macros take their M4 supply rails from the M5 straps above them. Vias
 between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one
 of 0.114 um, because the stock via arrays break the DRC deck's cut spacing.
 The platform gives M8 and M9 no resistance, so the flow sets 8.4 and
-8.9 mohm per square for grid analysis.
+8.9 mohm per square for grid analysis. The sign-off grid analysis takes the
+sheet resistance of M7 for them, and both layers allow 2 um at most, so their
+straps are dense: M8 covers 55% of its area and M9 has six pairs to a bump
+pitch. With the earlier straps of 1.6 um at 25 um, OpenROAD's own grid
+analysis of the placed top of run R8, with 10% switching activity and the
+sign-off sheet resistances, gave 5.6% of drop on VDD and 6.5% on VSS. That is
+an estimate, not a sign-off figure.
 
 The supply bumps stand on a 50 um array on M9, with power and ground
 alternating along rows and columns, VDD over the always-on area, VDD_Q over
 the partition and VSS over both. The array is centred on the partition so that
-two columns fall over it. Each M9 pair is centred under a bump column or midway
-between two, and each bump lands on the strap of its net nearest to its array
-position, within 1.6 um of it. Run R6 gives 24 bumps in six columns and four
+two columns fall over it. One M9 pair in six is centred under a bump column,
+and each bump lands on the strap of its net nearest to its array position,
+within a strap width (2.0 um) of it. The grid gives 24 bumps in six columns and four
 rows (8 VDD, 4 VDD_Q and 12 VSS). The list of bumps (net, x, y) is generated
-from the placed grid into ``flow/top/bumps.csv`` for the IR analysis.
+from the grid into ``flow/top/bumps.csv`` (``make bumps``) for the IR
+analysis, and the sign-off supply points over each 16 um pad are generated
+from it by scripts/power_sources.tcl (``make power-sources``).
 
 7 Placement
 ===========

@@ -7,8 +7,37 @@ source flow/scripts/setup.tcl
 set stage $::env(STAGE)
 read_db $level_dir/$stage.odb
 
+# The supply pins keep their M7 straps alone, where the level above joins
+# them. The rail stubs at the edge would take all of a supply's current into
+# one node in the grid analysis above.
+proc keep_supply_layer {lef layer} {
+    set handle [open $lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set out {}
+    set in_supply 0
+    set keep 1
+    foreach line $lines {
+        if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} { set in_supply 1 }
+        if {$in_supply && [regexp {^\s*END (VDD|VSS)\s*$} $line]} { set in_supply 0 }
+        if {$in_supply && [regexp {^\s*LAYER (\S+)} $line -> name]} {
+            set keep [expr {$name eq $layer}]
+        }
+        if {$in_supply && [regexp {^\s*END\s*$} $line]} { set keep 1 }
+        if {!$in_supply || $keep || ![regexp {^\s*RECT} $line]} {
+            if {!($in_supply && !$keep && [regexp {^\s*LAYER} $line])} {
+                lappend out $line
+            }
+        }
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $out "\n"]
+    close $handle
+}
+
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
+    keep_supply_layer $level_dir/$level.lef M7
     exit
 }
 

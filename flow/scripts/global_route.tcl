@@ -20,7 +20,7 @@ file mkdir $report_dir
 # Global route
 # -----------------------------------------------------------------------------
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-$max_signal_layer($level) -clock M4-$max_signal_layer($level)
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
@@ -42,6 +42,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 8 -allow_setup_violations
+
+# SLVT cells on paths with slack go back to slower cells, which keeps the
+# SLVT share within its limit and cuts leakage
+repair_timing -recover_power 100
 join_region_groups
 detailed_placement -max_displacement {60 40}
 check_placement -verbose

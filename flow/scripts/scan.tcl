@@ -83,20 +83,23 @@ if {$pm_chain ne ""} {
     lappend chains [strip_order $pm_flops]
 }
 
-# A chain must not end on a synchronizer's first stage, since its output port
-# would then feed the stage's input straight from another domain
+# A chain ends on a register with a synchronous reset, so that scan_out is
+# known once reset has acted. Synchronizers have no reset here, and their
+# first stage must never end a chain, because its input would then come
+# straight from another domain.
+proc chain_end {flop} {
+    set name [$flop getName]
+    return [expr {[string match {*$_SDFF*} $name] && ![string match "*_sync/*" $name]}]
+}
+
 proc end_off_sync {chain} {
-    set last [lindex $chain end]
-    if {![string match "*/stage0*" [[lindex $last 0] getName]]} {
-        return $chain
-    }
-    for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
-        if {![string match "*/stage0*" [[lindex $chain $index 0] getName]]} {
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        if {[chain_end [lindex $chain $index 0]]} {
             set moved [lindex $chain $index]
             return [concat [lreplace $chain $index $index] [list $moved]]
         }
     }
-    error "chain of synchronizer first stages only"
+    error "chain without a register with a reset"
 }
 set chains [lmap chain $chains { end_off_sync $chain }]
 

@@ -114,6 +114,12 @@ proc master_size {name} {
 proc place_at {inst x y orientation} {
     set x [format %.3f [snap_down $x 0.054]]
     set y [format %.3f $y]
+
+    # Mirrored in y, a macro's pins fall half an M4 pitch off the tracks,
+    # where the router finds no access to them
+    if {$orientation in {MX R180}} {
+        set y [format %.3f [expr {$y - 0.024}]]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }

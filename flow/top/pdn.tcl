@@ -34,16 +34,20 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
 # M8 runs across both areas with all three nets, which also joins the
-# ground of the partition to the top's in metal.
-set strap_width   1.6
+# ground of the partition to the top's in metal. The sign-off grid analysis
+# gives M8 and M9 the sheet resistance of M7, and the layers take 2 um at
+# most, so the straps come dense: M8 covers 55% of its area, and M9 has six
+# pairs to a bump pitch.
+set strap_width   2.0
 set strap_spacing 1.6
-set strap_pitch   25.0
+set m8_pitch      10.8
+set strap_pitch   [expr {$bump_pitch / 6.0}]
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset 4.0 -nets {VDD VSS VDD_Q}
+    -pitch $m8_pitch -offset 4.0 -nets {VDD VSS VDD_Q}
 
 # M9 carries VDD and VSS over the always-on area and VDD_Q and VSS over the
-# partition. Each pair is centred under a column of the bump array or midway
-# between two, so that a bump lands within a strap width of its position.
+# partition. One pair in six is centred under a column of the bump array, so
+# that a bump lands within a strap width of its position.
 set pair [expr {$strap_width + $strap_spacing}]
 set first_pair [expr {fmod([bump_column_x0] - $outline(core_x0), $strap_pitch) - $pair / 2}]
 set upper_offset [expr {$outline(upper_x) - $outline(core_x0)}]
