@@ -126,7 +126,7 @@ define back_end
 $(1)/scan.odb: $(1)/placed.odb $(call sigs,flow/scripts/scan.tcl $(4)) $(STAGE_DEPS)
 	$$(call run_stage,$(1),$(2) SHIFT_SDC=$(4),flow/scripts/scan.tcl,scan)
 
-$(1)/cts.odb: $(1)/scan.odb $(call sigs,flow/scripts/cts.tcl $(3)) $(5)
+$(1)/cts.odb: $(1)/scan.odb $(call sigs,flow/scripts/cts.tcl $(3)) | $(5)
 	$$(call run_stage,$(1),$(2),flow/scripts/cts.tcl,cts)
 
 $(1)/grouted.odb: $(1)/cts.odb $(call sigs,flow/scripts/global_route.tcl)
@@ -150,9 +150,10 @@ $(1)/klayout.lyt: $(1)/final.def
 
 $(1)/final.gds: $(1)/final.def $(1)/klayout.lyt $(6)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$$(notdir $(1)) \
-	    -rd in_def=$(1)/final.def -rd in_files="$(CELL_GDS) $(6)" -rd seal_file="" \
+	    -rd in_def=$(1)/final.def -rd in_files="$(CELL_GDS) $(6)" -rd seal_file="" -rd layer_map="" \
 	    -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/gds.log
+	test -s $$@
 endef
 
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -193,7 +194,7 @@ $(eval $(call back_end,$(UPPER_DIR),$(UPPER_ENV),constraints/ferret_upper.func.s
 $(UPPER_LEF): $(UPPER_DIR)/$(UPPER_LEF_FROM).odb $(call sigs,flow/scripts/abstract.tcl)
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=$(UPPER_LEF_FROM) VIEW=lef,flow/scripts/abstract.tcl,abstract_lef)
 
-$(UPPER_DIR)/ferret_upper_%.lib: $(UPPER_DIR)/$(UPPER_LIB_FROM).odb $(call sigs,flow/scripts/abstract.tcl constraints/ferret_upper.func.sdc)
+$(abspath $(UPPER_DIR))/ferret_upper_%.lib: $(UPPER_DIR)/$(UPPER_LIB_FROM).odb $(call sigs,flow/scripts/abstract.tcl constraints/ferret_upper.func.sdc)
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=$(UPPER_LIB_FROM) VIEW=lib CORNER_NAME=$*,flow/scripts/abstract.tcl,abstract_$*)
 
 # -----------------------------------------------------------------------------
@@ -207,8 +208,10 @@ top-global: $(TOP_DIR)/global.odb
 top-place: $(TOP_DIR)/placed.odb
 top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/timing_final_func.rpt
 
-# Placement needs some timing view of the partition. The tree and the stages
-# after it need the final one.
+# Placement needs some timing view of the partition, and the tree and the
+# stages after it should have the final one. They wait for the views on a
+# clean build, but a later change of the partition's timing alone does not
+# send the top back to its tree, since sign-off reads the views afresh.
 UPPER_LIBS = $(UPPER_LIB_SS) $(UPPER_LIB_TT) $(UPPER_LIB_FF)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(OUTLINE_FILE) $(call sigs,flow/top/floorplan.tcl $(TOP_SDC)) $(STAGE_DEPS) | $(UPPER_LIBS)

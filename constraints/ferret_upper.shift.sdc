@@ -27,7 +27,12 @@ source constraints/ferret_upper.common.sdc
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set_input_delay  {*}$outside -max 4000 [all_inputs -no_clocks]
-set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
+# The link inputs keep the top's 30 ps share of SRAM address hold, as in
+# func, since the same top registers drive them in shift
+set link_inputs  [get_ports link_* -filter "direction == input"]
+set other_inputs [get_ports -filter "direction == input" {cursor_* upper_rst_n test_mode scan_* mbist_*}]
+set_input_delay  {*}$outside -max 4000 [concat $link_inputs $other_inputs]
+set_input_delay  {*}$outside -min 30   $link_inputs
+set_input_delay  {*}$outside -min 0    $other_inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]

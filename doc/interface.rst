@@ -62,7 +62,10 @@ mbist_fail         out  1      south   555 ps    memory BIST found a fault
 =================  ===  =====  ======  ========  =============================================
 
 Scan chains 18 and 19 run inside the switched partition. Chains 0 to 17 run in
-the always-on logic.
+the always-on logic. Outside shift, each ``scan_out`` bit shows the last
+register of its chain, which has a synchronous reset, so it is known once the
+reset of that register's domain has acted. Chains 18 and 19 read 0 while the
+partition is isolated.
 
 2.2 Reset and port behaviour
 ----------------------------

@@ -30,9 +30,28 @@ foreach inst [[block] getInsts] {
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# A hardened block's own tree takes about 175 ps, which the tree builder
+# would balance with a chain of delay buffers ahead of every register. The
+# clock gate of such a block takes its clock from the port instead, so that
+# the block's registers see about the arrival of the top's.
+set clock_root [[[block] findBTerm core_clk] getNet]
+foreach inst [[block] getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+    set feeds_block 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] && ![string match "fakeram*" [$master getName]]} { set feeds_block 1 }
+    }
+    if {!$feeds_block} continue
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $clock_root
+    puts "[$inst getName] clocked from the port net [$clock_root getName]"
+}
 
 # Leaf nets are driven by a tree buffer and clock registers
 set leaves {}
@@ -86,6 +105,8 @@ set_propagated_clock [all_clocks]
 # with the functional ones
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+save_stage tree
 
 puts "before repair"
 report_worst_slack -max

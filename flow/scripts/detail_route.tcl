@@ -13,6 +13,7 @@ set_routing_layers -signal M2-$max_signal_layer($level) -clock M4-$max_signal_la
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 20 -verbose 1
 
-check_antennas -report_file $report_dir/antenna.rpt
 global_connect
 save_stage routed
+
+check_antennas

@@ -40,12 +40,14 @@ report_tns
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 8 -allow_setup_violations
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 
 # SLVT cells on paths with slack go back to slower cells, which keeps the
-# SLVT share within its limit and cuts leakage
+# SLVT share within its limit and cuts leakage. Downsizing can leave a weak
+# driver on a wide net, so electrical repair follows.
 repair_timing -recover_power 100
+repair_design
 join_region_groups
 detailed_placement -max_displacement {60 40}
 check_placement -verbose

@@ -101,6 +101,40 @@ proc end_off_sync {chain} {
     }
     error "chain without a register with a reset"
 }
+# A strip of datapath registers alone borrows the nearest register with a
+# reset from another chain that has more than one
+proc reset_count {chain} {
+    set count 0
+    foreach entry $chain { incr count [chain_end [lindex $entry 0]] }
+    return $count
+}
+
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    if {[reset_count [lindex $chains $chain]] > 0} continue
+    lassign [lindex $chains $chain end] last x0 y0
+    set best {}
+    for {set donor 0} {$donor < [llength $chains]} {incr donor} {
+        if {$donor == $chain || [reset_count [lindex $chains $donor]] < 2} continue
+        set index 0
+        foreach entry [lindex $chains $donor] {
+            lassign $entry flop x y
+            if {[chain_end $flop]} {
+                set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $donor $index]
+                }
+            }
+            incr index
+        }
+    }
+    if {$best eq ""} { error "no register with a reset to end chain $chain" }
+    lassign $best distance donor index
+    set moved [lindex $chains $donor $index]
+    lset chains $donor [lreplace [lindex $chains $donor] $index $index]
+    lset chains $chain [concat [lindex $chains $chain] [list $moved]]
+    puts [format "chain %d ends on %s from chain %d, %.1f um away" $chain [[lindex $moved 0] getName] $donor $distance]
+}
+
 set chains [lmap chain $chains { end_off_sync $chain }]
 
 # -----------------------------------------------------------------------------

@@ -15,12 +15,14 @@ read_constraints constraints/ferret_upper.func.sdc
 # The partition fills the east side of the top's core at full height, so its
 # die is the box that the top reserves for it. The core stops one row short
 # of the north and south edges, because a supply rail on the die edge loses
-# its vias.
+# its vias, and ten sites short of the west edge, so that the M6 straps end
+# clear of the M6 pins there.
 set width  $outline(upper_width)
 set height $outline(upper_height)
+set core_x0 0.54
 set core_y0 0.27
 set core_y1 [expr {$height - 0.27}]
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 $core_y0 $width $core_y1]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list $core_x0 $core_y0 $width $core_y1]
 source $platform/openRoad/make_tracks.tcl
 suppress_message PPL 70
 

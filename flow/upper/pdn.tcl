@@ -21,14 +21,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # -----------------------------------------------------------------------------
 
-# The M7 straps are the partition's supply pins, for the top's M8 to land on
+# The M7 straps are the partition's supply pins, for the top's M8 to land on.
+# Offsets count from the core, which starts 0.54 um inside the west edge, so
+# the pins stand where the top's grid expects them. M5 is nearly twice the top's
+# width, the nearest the layer allows, because the SRAM columns draw their
+# current through it.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.46
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
