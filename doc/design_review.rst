@@ -166,6 +166,17 @@ numbers refer to the specification.
        register (interface datasheet, section 7.3).
      - bench power run (core reset sweeps) and resets run (both resets at
        the shortest overlap)
+   * - DR-18
+     - A memory BIST started while the upper half is powering up never
+       finishes. The partition's BIST controller is in reset when the start
+       rises, so it never sees the edge, and once power-up ends the top's
+       ``mbist_done`` waits for the partition's done for ever. A scratch
+       bench case showed it with the start 0, 100 and 400 cycles after
+       SET_UPPER 1.
+     - serious
+     - Open. The top must decide at the start whether the upper half takes
+       part, or the datasheet must forbid a start during a power sequence.
+     - open, listed in the sign-off open items
 
 3 Budgets that closed
 =====================

@@ -1481,10 +1481,18 @@ module ferret_tb;
   // mbist: with and without the upper half, then normal scheduling
   // =========================================================================
 
+  // A March C- makes ten accesses to each of the 256 words of a single-port
+  // macro, one access a cycle
+  localparam int MARCH_CYCLES = 10 * 256;
+
+  int unsigned bist_first_start = 0;
+  int          bist_cycles      = 0;
+
   task automatic run_bist(string name);
     int unsigned start;
     int unsigned accepts;
     int          limit;
+    int          duration;
     limit = 6 * 256 * 10 * 2 + 1000;
     accepts = accept_count;
     mbist_start = 1'b1;
@@ -1503,7 +1511,23 @@ module ferret_tb;
         break;
       end
     end
-    $display("mbist: %s done after %0d cycles", name, cycle - start);
+    duration = cycle - start;
+    $display("mbist: %s done after %0d cycles", name, duration);
+
+    // Both levels run the same March C- over banks of one size from one
+    // start, so a test takes as long as the first of the run, with or
+    // without the upper half
+    if (duration < MARCH_CYCLES)
+      fail($sformatf("memory BIST (%s) done after %0d cycles, shorter than a March C- of %0d",
+                     name, duration, MARCH_CYCLES));
+    if (bist_cycles == 0) begin
+      bist_cycles      = duration;
+      bist_first_start = start;
+    end
+    else if (duration != bist_cycles)
+      fail($sformatf("memory BIST (%s) done after %0d cycles, the first test of the run after %0d",
+                     name, duration, bist_cycles));
+
     repeat (20) begin
       tick();
       if (!mbist_done)
@@ -1523,12 +1547,15 @@ module ferret_tb;
     reset_both();
     power_up();
 
-    // A start with queues active neither runs the test nor disturbs them
-    start_traffic(4, 4, 3000);
-    flush_ingress();
-    tick(30);
+    // A start with queues active neither runs the test nor disturbs them.
+    // Credits are held back first, so that the queues are still active when
+    // the start rises.
     credit_hold = 1'b1;
-    tick(50);
+    start_traffic(4, 4, 64'h1_0000);
+    flush_ingress();
+    tick(80);
+    if (model.active_count() == 0)
+      fail("no queue active for the memory BIST start");
     mbist_start = 1'b1;
     repeat (300) begin
       tick();
@@ -1545,6 +1572,17 @@ module ferret_tb;
     run_bist("upper half on");
     start_traffic(8, 8, 5000);
     wait_quiet(4000);
+
+    // Three more tests with the upper half on, started in the other three
+    // phases of a four-cycle frame, because the length of a test must not
+    // depend on the cycle in which it starts
+    for (int phase = 1; phase < 4; phase++) begin
+      while ((cycle - bist_first_start) % 4 != phase)
+        tick();
+      run_bist($sformatf("upper half on, phase %0d", phase));
+      start_traffic(4, 8, 3000);
+      wait_quiet(4000);
+    end
 
     power_down();
     run_bist("upper half off");
@@ -1635,8 +1673,36 @@ module ferret_tb;
       end
   endtask
 
+  // Six queues of one tenant in upper link bank 4 + bank, one request a
+  // visit. A visit ends in nearly every pop cycle with three queues left in
+  // the list, so each pop prefetches the link word that the requeue one pop
+  // earlier wrote, while that write still waits in the bank's write queue,
+  // and the writes pass through every entry of that queue. Doorbells of idle
+  // queues of the same tenant in lower link bank 3 are appended behind
+  // requeued queues, which gives the upper bank two link writes in one cycle.
+  task automatic steady_upper_bank(int bank);
+    for (int k = 0; k < 6; k++) begin
+      setup_queue(UPPER_FIRST + 400 + bank + 4 * k, 47, 5,
+                  64'h74_0000_0000 + (bank * 8 + k) * 64'h100_0000);
+      ring(UPPER_FIRST + 400 + bank + 4 * k, 128 * 100);
+    end
+    flush_ingress();
+    tick(100);
+    for (int d = 0; d < 40; d++) begin
+      int queue;
+      queue = 603 + 4 * (d % 8);
+      if (!model.is_active(queue)) begin
+        setup_queue(queue, 47, 5, 64'h75_0000_0000 + (bank * 64 + d) * 64'h10_0000);
+        ring(queue, 128);
+      end
+      flush_ingress();
+      tick(3 + d % 5);
+    end
+    wait_quiet(6000);
+  endtask
+
   task automatic test_hazards();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 36000;
     reset_both();
     power_up();
     configure(OP_SET_MRRS, 0, 0);
@@ -1795,6 +1861,9 @@ module ferret_tb;
     while (sweeps_done < 8)
       tick();
     wait_quiet(8000);
+
+    for (int bank = 0; bank < 4; bank++)
+      steady_upper_bank(bank);
     model.final_check(1'b1, 0);
   endtask
 
