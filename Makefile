@@ -135,8 +135,11 @@ $(1)/grouted.odb: $(1)/cts.odb $(call sigs,flow/scripts/global_route.tcl)
 $(1)/routed.odb: $(1)/grouted.odb $(call sigs,flow/scripts/detail_route.tcl)
 	$$(call run_stage,$(1),$(2),flow/scripts/detail_route.tcl,detail_route)
 
+$(1)/eco.odb: $(1)/routed.odb $(call sigs,flow/scripts/eco.tcl $(3))
+	$$(call run_stage,$(1),$(2),flow/scripts/eco.tcl,eco)
+
 $(1)/final.odb $(1)/final.v $(1)/final.def $(1)/final.SS.spef $(1)/final.TT.spef $(1)/final.FF.spef &: \
-        $(1)/routed.odb $(call sigs,flow/scripts/final.tcl)
+        $(1)/eco.odb $(call sigs,flow/scripts/final.tcl)
 	$$(call run_stage,$(1),$(2),flow/scripts/final.tcl,final)
 
 $(1)/reports/timing_final_func.rpt: $(1)/final.odb $(call sigs,flow/scripts/timing.tcl)

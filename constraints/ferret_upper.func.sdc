@@ -29,13 +29,18 @@ set outside [at_mean_arrival core_clk]
 
 # Link prefetch path, unregistered at the boundary. Of the 1078 ps left after
 # uncertainty, the top takes 700 ps up to the row pins and 620 ps after the
-# read data pins, as the floorplan datasheet, section 4, derives.
+# read data pins, as the floorplan datasheet, section 4, derives. The link
+# writes leave the top's write queue registers through one decode, so the
+# top takes 600 ps of them, as it does of the cursor traffic.
 # The 30 ps minimum is the top's share of SRAM address hold. Every link input
 # leaves a top register through its output buffer, which takes longer than
 # that at FF, and the top checks the pins against this block's hold arcs.
-set link_inputs  [get_ports link_* -filter "direction == input"]
+set link_reads   [get_ports link_read_* -filter "direction == input"]
+set link_writes  [get_ports link_write* -filter "direction == input"]
+set link_inputs  [concat $link_reads $link_writes]
 set link_outputs [get_ports link_* -filter "direction == output"]
-set_input_delay  {*}$outside -max 700 $link_inputs
+set_input_delay  {*}$outside -max 700 $link_reads
+set_input_delay  {*}$outside -max 600 $link_writes
 set_input_delay  {*}$outside -min 30  $link_inputs
 set_output_delay {*}$outside -max 620 $link_outputs
 set_output_delay {*}$outside -min 0   $link_outputs

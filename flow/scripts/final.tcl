@@ -4,7 +4,7 @@
 
 source flow/scripts/setup.tcl
 
-read_db $level_dir/routed.odb
+read_db $level_dir/eco.odb
 read_views SS
 
 # -----------------------------------------------------------------------------

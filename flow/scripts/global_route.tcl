@@ -21,11 +21,23 @@ file mkdir $report_dir
 # -----------------------------------------------------------------------------
 
 set_routing_layers -signal M2-$max_signal_layer($level) -clock M4-$max_signal_layer($level)
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
+# The top's list file pocket, next to the link banks' pins, is crowded in
+# every horizontal layer, and at the partition's capacity reductions its
+# overflow took three minutes an extra iteration without clearing. The top
+# routes with less derating and leaves what is left to the detailed router.
+if {$level eq "ferret_drs"} {
+    set_global_routing_layer_adjustment M2 0.30
+    set_global_routing_layer_adjustment M3 0.25
+    set_global_routing_layer_adjustment M4-M7 0.15
+    set congestion {-congestion_iterations 10 -allow_congestion}
+} else {
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4-M7 0.25
+    set congestion {-congestion_iterations 50}
+}
 
-global_route -congestion_iterations 50 \
+global_route {*}$congestion \
     -congestion_report_file $report_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -38,26 +50,31 @@ report_tns
 # Repair on global-route parasitics
 # -----------------------------------------------------------------------------
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# GRT_REPAIR=0 leaves repair to the tree stage before and the ECO stage after,
+# where a level is too large for repair on global-route parasitics in the
+# time at hand
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_last_gasp
+    repair_timing -hold -hold_margin 10 -allow_setup_violations
 
-# SLVT cells on paths with slack go back to slower cells, which keeps the
-# SLVT share within its limit and cuts leakage. Downsizing can leave a weak
-# driver on a wide net, so electrical repair follows.
-repair_timing -recover_power 100
-repair_design
-join_region_groups
-detailed_placement -max_displacement {60 40}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+    # SLVT cells on paths with slack go back to slower cells, which keeps the
+    # SLVT share within its limit and cuts leakage. Downsizing can leave a weak
+    # driver on a wide net, so electrical repair follows.
+    repair_timing -recover_power 100
+    repair_design
+    join_region_groups
+    detailed_placement -max_displacement {60 40}
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
-estimate_parasitics -global_routing
-puts "global route, after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+    estimate_parasitics -global_routing
+    puts "global route, after repair"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
 
 global_connect
 save_stage grouted

@@ -1,0 +1,67 @@
+# =============================================================================
+# eco.tcl  timing and electrical repair on the routed database
+# =============================================================================
+
+source flow/scripts/setup.tcl
+
+read_db $level_dir/routed.odb
+read_views SS FF
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_parasitics
+
+# Extracted parasitics, the same for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/eco_before.spef
+read_spef -corner SS $level_dir/eco_before.spef
+read_spef -corner FF $level_dir/eco_before.spef
+
+puts "routed, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+join_region_groups
+detailed_placement -max_displacement {60 40}
+check_placement -verbose
+
+# Every signal wire goes and the detailed router starts again from the new
+# guides. Routing only the changed nets left the router against the old
+# wires with a quarter of a million markers in its first pass.
+set cleared 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "nets routed again: $cleared"
+
+global_route -end_incremental
+global_connect
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+set report_dir $level_dir/reports
+set_routing_layers -signal M2-$max_signal_layer($level) -clock M4-$max_signal_layer($level)
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+
+global_connect
+save_stage eco
