@@ -4,7 +4,9 @@
 
 source flow/scripts/setup.tcl
 
-read_db $level_dir/eco.odb
+# FINAL_FROM=routed takes the routed database where no ECO was run
+set source [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
+read_db $level_dir/$source.odb
 read_views SS
 
 # -----------------------------------------------------------------------------

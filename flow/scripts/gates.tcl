@@ -70,7 +70,9 @@ if {$check eq "physical"} {
     set core [[block] getCoreArea]
 
     # Legal macros: placed, inside the core, on the site grid in x and the M4
-    # tracks in y, not turned by 90 degrees, and clear of each other
+    # tracks in y, not turned by 90 degrees, and clear of each other. A macro
+    # mirrored in y stands half a track pitch lower, which puts its pins on
+    # the tracks.
     set macros {}
     foreach inst [[block] getInsts] {
         if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -81,7 +83,8 @@ if {$check eq "physical"} {
         lassign [$inst getLocation] x y
         if {![$inst isPlaced]} { fail "$name is not placed" }
         if {[$inst getOrient] ni $macro_orientations} { fail "$name is turned [$inst getOrient]" }
-        if {$x % $grid || $y % $grid || $x % [dbu 0.054] || $y % [dbu 0.048]} {
+        set track_y [expr {[$inst getOrient] in {MX R180} ? $y + [dbu 0.024] : $y}]
+        if {$x % $grid || $y % $grid || $x % [dbu 0.054] || $track_y % [dbu 0.048]} {
             fail "$name at ([microns $x], [microns $y]) is off grid"
         }
         if {[$bbox xMin] < [$core xMin] || [$bbox yMin] < [$core yMin] \
