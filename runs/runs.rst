@@ -11,12 +11,16 @@ Ferret-DRS runs
 
 Every run that decided something is listed below, with a record of its own
 where it changed the design. All timing is at SS (0.63 V, 100 C) in mode
-``func``, with placement parasitics, ideal clocks, 5% OCV on cells and nets,
-10% on the SRAM macros and the specified uncertainty. The SRAM views are
-typical only, so every slack through a macro is an estimate. No run has
-reached the clock tree, global routing or DRC, so hold is before any repair
-and the overflow and DRC columns are empty. TEN is the tenant count, and area
-is the synthesized cell area without macros.
+``func``, with 5% OCV on cells and nets, 10% on the SRAM macros and the
+specified uncertainty. Runs R1 to R6 used placement parasitics and ideal
+clocks. From run R7 on, the stage column says where a figure was read: at
+``cts`` on placement parasitics with the built tree, at ``grouted`` on
+global-route parasitics after repair, and at ``final`` by ``signoff run``
+on extracted parasitics (hold there is the worst over every mode and
+corner). The SRAM views are typical only, so every slack through a macro is
+an estimate. DRC counts the router's own markers. TEN is the tenant count,
+and area is the cell area without macros, synthesized up to run R6 and
+placed from run R9 on.
 
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 Run   Commit   Level      Stage    WNS (ps)    TNS (ns)     Hold (ps)    Overflow   DRC       TEN   Area (um2)
@@ -32,13 +36,25 @@ R5    dad959f  partition  placed   +28.8       0            +24.2        --     
 R5    dad959f  top        placed   -60.7       -11.8        +16.4        --         --        48    10,448
 R6    dad959f  partition  placed   +28.8       0            +24.2        --         --        48    1,281
 R6    dad959f  top        placed   -6.2        -0.037       +23.2        --         --        48    10,448
+R7    6c4deac  partition  grouted  -1.2        -0.001       +7.1         0          stopped   48    --
+R8    0f6052c  partition  grouted  -13.2       -0.324       +6.1         0          ~140      48    --
+R9    0f6052c  partition  final    -14.8       -0.285       -7.9         0          2         48    1,423
+R10   0f6052c  partition  final    +3.9        0            +7.4         0          2         48    1,471
+R10   0f6052c  top        cts      -0.01       -0.00001     +7.0         --         --        48    --
+R10   0f6052c  top        grouted  --          --           --           607        --        48    --
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
-Runs R1 and R2 are described in the floorplan datasheet, section 8. Runs R2
-to R6 each have a record in this folder, titled by the run. Run R6 used the RTL of
-commit dad959f with the placement region of the flow commit that follows it.
-The layout pictures are of run R5 were made by scripts/layout_picture.py from the placed
-databases (``make pictures``).
+Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
+to R7, R9 and R10 each have a record in this folder, titled by the run, and
+run R8 is described in the record of run R9. Run R6 used the
+RTL of commit dad959f with the placement region of the flow commit that
+follows it. Runs R8 to R10 used the RTL of commit 0f6052c, each with the flow
+of its record. The placed pictures are of run R5, and ferret_upper_routed.png
+is the partition's final layout of run R10, all made by
+scripts/layout_picture.py.
 
 R1 ran on an RTL that was not committed, with the link row inputs budgeted at
-700 ps outside the partition. "--" marks a figure the run did not record.
+700 ps outside the partition. "--" marks a figure the run did not record. In
+run R7 detailed routing stopped on unreachable pins, and in run R8 it was
+stopped at its fifteenth iteration with about 140 markers left. Run R10's top
+had no repair on global-route parasitics (its record says why).

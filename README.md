@@ -13,59 +13,83 @@ is built in ASAP7 at 900 MHz as two levels: the always-on top `ferret_drs` on
 VDD and the hardened partition `ferret_upper` (queues 1,024 to 2,047) on the
 switched rail VDD_Q.
 
-![Placed top level](runs/ferret_drs_placed.png)
+![Routed partition](runs/ferret_upper_routed.png)
 
-The picture shows the placed top level of run R5 (made by scripts/layout_picture.py):
-the logic to the west, the cursor banks C0 and C1, the link banks L0 to L3
-with the tenant list file beside them, and the partition's abstract to the
-east.
+The picture shows the routed partition `ferret_upper` of run R10 (made by
+scripts/layout_picture.py from its final DEF): the link channel with the
+pins on the west edge, link banks L4 to L7, the cursor channel, and cursor
+banks C2 and C3. The placed top level of run R5 is in
+runs/ferret_drs_placed.png.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. Bench figures come from `signoff run --only bench` at commit dad959f.
-Timing comes from run R6 (RTL of commit dad959f, in the run table under runs/): placed timing
-without clock tree or routing at SS, 0.63 V, 100 C, with 5% OCV, 10% on the
-macros and the specified uncertainty. It is an estimate until routed sign-off
-runs exist, and so is every slack through a macro, whose view is typical
-only.
+figures. Unless a row says otherwise, the partition's figures come from its
+full `signoff run` of run R10 (RTL of commit 0f6052c, flow of commit 826dae1
+with the ECO of that run), and the top's from run R10's own flow reports.
+Every slack through a macro is an estimate, because the SRAM views are
+typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Requests per cycle (8 or more active queues) | 1.0 | 1.0 | bench workload run |
 | Cycles between visit starts | 2.0 at most | 2.0 | bench visit_rate run |
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
-| Setup at SS, top, func | no negative slack | -6.2 ps, 9 endpoints (estimate) | run R6, placed |
-| Setup at SS, partition, func | no negative slack | +28.8 ps (estimate) | run R6, placed |
-| Hold at SS and FF | no negative slack | not measured | needs the clock tree |
-| Placed cells, both levels | about 50,000 | 117,332 with ties and buffers (miss) | run R6, 48 tenants |
-| SLVT share | 28% of cells at most | 20.9% top, 21.9% partition (placed) | run R6; own check planned |
-| Static IR drop at 1.25 x peak power | 3% per rail | not measured | needs routing |
-| Domain-off four-state run | no unknown past the clamps | not run | own check planned |
-| Memory BIST on all twelve macros | passes | passes on RTL | bench mbist run; final netlist not run |
-| Mutants caught (sign-off bar) | 85% of 30, 70% of 20 | 80% (24 of 30), control draw passes | `make ci` |
+| Setup, partition, every mode and corner | no negative slack | +3.9 ps | sign-off, run R10 |
+| Hold, partition, every mode and corner | no negative slack | +7.4 ps | sign-off, run R10 |
+| Setup and hold, top | no negative slack | -0.01 ps and +7.0 ps after the tree, placement parasitics (estimate); routed figures not yet measured | run R10, tree stage |
+| Routed design rules, partition | clean | 2 M4 spacing markers at abutted SRAMs; the DRC deck passes | sign-off, run R10 |
+| Slew, capacitance and fanout, partition | within limits | 22 pins over the slew limit at SS (0.41 ns against 0.32) | sign-off, run R10 |
+| Static IR drop, partition share | 0.4% | 0.472% VDD, 0.449% VSS (miss) | sign-off, run R10 |
+| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak | not measured | needs the top's sign-off run |
+| Placed cells, both levels | about 50,000 | 117,332 with ties and buffers at placement (miss) | run R6, 48 tenants |
+| SLVT share | 28% of cells at most | 24.6% partition (final) | own check, run R10 |
+| Mutants caught (sign-off bar 85% of 30) | 26 of 30 | top 24, partition 25 (misses, listed) | `make ci`, sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make ci` |
+| Scan shift through every chain | passes | passes on the scan-stage netlists | own check, run R8 databases |
+| Domain-off and four-state runs | no unknown past the clamps, none after reset | clamps and scheduling clean; failed on `scan_out` before the chain-end fix; not yet run on final netlists | own checks |
 
 ## Status
 
-The design is not signed off. The bench passes every run on the RTL, and
-both levels are synthesized, floorplanned, given their power grids and
-placed. The outline is 298.188 x 199.530 um (core 280.908 x 182.250 um, at
-50.6% utilization from synthesis); the floorplan datasheet derives it. It is
-not frozen, since the RTL is not frozen yet. Clock trees, routing, GDS, the full `signoff run` and the project's
-own scripts for scan, four-state, domain-off, flat timing, SLVT share and IR
-are not built yet.
+The design is not signed off. The partition `ferret_upper` has been taken
+through scan, clock tree, routing, an ECO and GDS, and its full sign-off run
+(run R10, recorded in runs/signoff.csv) passes every check but three: two
+router spacing markers, 22 slew misses and a static drop 0.07 points over its
+share, with the mutant bar open on its listed row. The top `ferret_drs` has
+its scan chains, its clock tree (repaired to -0.01 ps on placement
+parasitics) and its global route; its detailed routing, GDS, full sign-off
+run, flat timing and the IR sum were not finished at this commit.
 
-Open items are listed in signoff/pending, each with its
-figure. At this commit they are:
+Open items are listed in signoff/pending, each with its figure. At this
+commit they are:
 
-- the mutant bar (24 of 30 caught, 26 needed), with the reason of each survivor;
-- placed setup at the top, -6.2 ps over 9 endpoints (within the placement goal of -55 ps, not yet repaired);
-- the placed cell count, about twice the requirement's 50,000 even at 48 tenants;
-- design fault DR-17, a core reset while a power request is in flight
-  (the design review, section 2);
+- the mutant bar at both levels, with the reason of each survivor;
+- the placed cell count, about twice the requirement's 50,000 even at 48
+  tenants;
+- design fault DR-18, a memory BIST started during a power-up never finishes
+  (the design review, section 2), which needs an RTL change;
 - the pop loop timed through the partition's timing view, not yet flat.
 
-The figures of run R6 and the bench were made with the RTL of commit dad959f.
+The partition's three failing checks and everything the top has not reached
+are the next work. The layout figures of run R10 come from the RTL of commit
+0f6052c.
+
+## RTL freeze
+
+The RTL is frozen at commit 0f6052c, apart from the change that DR-18 needs,
+which will be made under the freeze rule with its reason recorded in runs/.
+Synthesis of that RTL gives the areas below, and the outline follows from
+52% utilization at an aspect ratio of about 3:2, with the partition included
+(the floorplan datasheet, section 1).
+
+| Figure | Value |
+|---|---|
+| Synthesized cell area, top | 10,431 um2 |
+| Synthesized cell area, partition | 1,281 um2 |
+| Macro area, 6 SRAMs at each level | 7,086 um2 each |
+| Core | 280.908 x 182.250 um (50.6% utilization from synthesis) |
+| Die | 298.188 x 199.530 um, 59,497 um2 |
+| Partition die | 73.548 x 182.250 um, 13,404 um2 |
 
 ## Build and test
 
@@ -73,23 +97,30 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/ferret_drs.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/ferret_drs.toml --only lock,design,bench,mutants,coverage`,
 the flow of both levels through the top's global placement with its
-constraint, macro and supply gates, `signoff run --early` on both levels and
-the floorplan check, including its failure on the bad case in tests/cases/.
-Other targets:
+constraint, macro and supply gates, the floorplan check and three of the own
+checks on their bad inputs (chains and bumps, SLVT share, IR sum), and
+`signoff run --early` on both levels. Other targets:
 
 | Target | Result |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make synth` | synthesis of both levels |
-| `make upper` | the partition placed, with its abstract and timing views |
-| `make top` | the top placed, with its placed timing report |
+| `make upper` | the partition to GDS, with its abstract and timing views |
+| `make top` | the top to GDS |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF and pin order of both levels into build/handoff |
+| `make signoff` | both levels to their views, `signoff run` on the partition and then the top, and the own checks |
+| `make check-scan`, `check-xprop`, `check-domain-off`, `check-slvt`, `check-floorplan` | the own checks, each with a `-bad` twin that must fail |
+| `make flat-timing`, `make ir-sum` | flat timing across both levels and the summed IR drop, from the sign-off runs |
+| `make bumps`, `make power-sources` | the bump plan and the sign-off supply points from the top's grid |
 | `make early` | `signoff run --early` on both placed levels |
-| `make pictures` | layout pictures of both placed levels into runs/ |
 
-Results go to build/, which is meant to be a link to a folder under
-/var/cache and is never committed.
+Stages after placement are scan, cts, global_route, detail_route, eco and
+final, each saving its database under build/flow/LEVEL. A stage runs again
+when the content of its scripts or constraints changes (content signatures
+in build/flow/sig). Results go to build/, which is meant to be a link to a
+folder under /var/cache and is never committed.
 
 ## Tools
 
@@ -106,7 +137,7 @@ with its Python module, Python 3 with docutils, GNU make and Tcl 8.6.
 | model/ | transaction-level reference model |
 | tb/ | self-checking testbench and the macro simulation models |
 | constraints/ | SDC of both levels and every mode |
-| flow/ | synthesis settings and the floorplan, grid and placement stages |
+| flow/ | synthesis settings and the stages from floorplan to GDS |
 | upf/ | power intent |
 | signoff/ | sign-off configurations, locked limits and open items |
 | scripts/ | the project's own checks and the layout picture |
