@@ -83,13 +83,15 @@ if {$pm_chain ne ""} {
     lappend chains [strip_order $pm_flops]
 }
 
-# A chain ends on a register with a synchronous reset, so that scan_out is
-# known once reset has acted. Synchronizers have no reset here, and their
-# first stage must never end a chain, because its input would then come
-# straight from another domain.
+# A chain ends on a register with an active-low synchronous reset, so that
+# scan_out is known once reset has acted. A clear of positive polarity comes
+# from logic, not from a reset, and left chain 3 of the top unknown in the
+# four-state run. Synchronizers have no reset here, and their first stage
+# must never end a chain, because its input would then come straight from
+# another domain.
 proc chain_end {flop} {
     set name [$flop getName]
-    return [expr {[string match {*$_SDFF*} $name] && ![string match "*_sync/*" $name]}]
+    return [expr {[string match {*$_SDFF*_PN[01]*} $name] && ![string match "*_sync/*" $name]}]
 }
 
 proc end_off_sync {chain} {
