@@ -15,7 +15,9 @@ setup read -28.8 ps on extracted parasitics (the link write inputs now with
 their 600 ps budget). The ECO resized 17 cells, routed every signal net again
 from new guides and ended with 2 router violations. The full ``signoff run``
 (recorded in runs/signoff.csv) then gave SIGNOFF FAIL on three checks, with
-mutants open on their listed row.
+mutants open on their listed row. With those three listed in
+signoff/pending, a second full run on the same layout gave SIGNOFF OPEN (23
+checks passed; open: mutants, routing, ir, electrical).
 
 ==============  ===================================  ==========================
 Check           Run R9                               Run R10
@@ -59,3 +61,17 @@ pocket next to the link banks' pins (x = 150 to 170 um). With less derating
 detailed routing took the rest. Repair on global-route parasitics was skipped
 (GRT_REPAIR=0), because its electrical repair had not finished its first pass
 over 91,000 nets after ten minutes.
+
+3 Own checks
+============
+
+check-scan, check-xprop and check-domain-off ran on the partition's final
+netlist and the top's global-route netlist. check-scan passed: every one of
+the 22 chains shifts at its listed length, and pm_q_on_req stays high through
+shift and capture. Both four-state runs failed on one bit only:
+``scan_out[3]`` stays unknown after reset, because chain 3 of the top ends on
+``u_visit/u_splitter/final_cut``, a register that logic clears (a Yosys
+``$_SDFFE_PP0P_``) and no reset does. The clamps held every partition output
+while VDD_Q was off, and power-up, reconfiguration and the upper queues'
+requests were correct. The scan stage now ends chains only on registers with
+an active-low reset; that was not yet run at the top.

@@ -46,16 +46,17 @@ typical only.
 | SLVT share | 28% of cells at most | 24.6% partition (final) | own check, run R10 |
 | Mutants caught (sign-off bar 85% of 30) | 26 of 30 | top 24, partition 25 (misses, listed) | `make ci`, sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make ci` |
-| Scan shift through every chain | passes | passes on the scan-stage netlists | own check, run R8 databases |
-| Domain-off and four-state runs | no unknown past the clamps, none after reset | clamps and scheduling clean; failed on `scan_out` before the chain-end fix; not yet run on final netlists | own checks |
+| Scan shift through every chain | passes | passes (22 chains, pm_q_on_req high through shift and capture) | own check on the partition's final and the top's global-route netlists, run R10 |
+| Domain-off and four-state runs | no unknown past the clamps, none after reset | clamps, power-up and upper scheduling clean; `scan_out[3]` unknown after reset (miss, listed) | own checks, same netlists |
 
 ## Status
 
 The design is not signed off. The partition `ferret_upper` has been taken
 through scan, clock tree, routing, an ECO and GDS, and its full sign-off run
-(run R10, recorded in runs/signoff.csv) passes every check but three: two
-router spacing markers, 22 slew misses and a static drop 0.07 points over its
-share, with the mutant bar open on its listed row. The top `ferret_drs` has
+on run R10's layout (recorded in runs/signoff.csv) gives SIGNOFF OPEN: 23
+checks pass, and all that fails is on the pending list, namely two router
+spacing markers, 22 slew misses, a static drop 0.07 points over its share and
+the mutant bar. The top `ferret_drs` has
 its scan chains, its clock tree (repaired to -0.01 ps on placement
 parasitics) and its global route; its detailed routing, GDS, full sign-off
 run, flat timing and the IR sum were not finished at this commit.
@@ -68,7 +69,11 @@ commit they are:
   tenants;
 - design fault DR-18, a memory BIST started during a power-up never finishes
   (the design review, section 2), which needs an RTL change;
-- the pop loop timed through the partition's timing view, not yet flat.
+- the pop loop timed through the partition's timing view, not yet flat;
+- `scan_out[3]` unknown after reset in the four-state runs, because chain 3
+  of the top ended on a register that logic clears (the scan stage now
+  picks active-low resets, not yet run at the top);
+- the partition's routing, electrical and IR misses of run R10.
 
 The partition's three failing checks and everything the top has not reached
 are the next work. The layout figures of run R10 come from the RTL of commit
