@@ -295,10 +295,15 @@ port paths, at the macros and at all registers, for one corner a run.
 10 Routing and views
 ====================
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with
-capacity reductions of 45% on M2, 35% on M3 and 25% above. Timing is repaired
-again on global-route parasitics, and detailed routing follows with up to 64
-iterations. Fill and decap cells are inserted after routing, the layout is
+Global routing uses M2 up to each level's top signal layer (M6 in the
+partition, M7 at the top) for signals and from M4 for clocks. The partition
+takes capacity reductions of 45% on M2, 35% on M3 and 25% above, and the
+top 30%, 25% and 15%, because its list file pocket did not clear its
+overflow at the partition's values. Timing is repaired again on global-route
+parasitics where the level's size allows, SLVT cells with slack are
+recovered, and detailed routing follows with up to 20 iterations. An ECO
+stage then extracts the routed layout, repairs it on those parasitics and
+routes every signal net again from the new guides. Fill and decap cells are inserted after routing, the layout is
 extracted with the kit's rules (one set for every corner), and the GDS is
 merged by KLayout from the DEF. The partition's LEF comes from its placed
 database, which already obstructs every routing layer, and its Liberty views
