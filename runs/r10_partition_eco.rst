@@ -62,6 +62,13 @@ detailed routing took the rest. Repair on global-route parasitics was skipped
 (GRT_REPAIR=0), because its electrical repair had not finished its first pass
 over 91,000 nets after ten minutes.
 
+Detailed routing on 12 threads ended its first iteration with 85,006
+violations, against about 4,000 in the partition's, and was stopped there
+for want of time. The first iteration's markers and the global overflow
+point at the same place, so the pocket's cell density, not the router's
+settings, is the next thing to change: the top goes back to placement with a
+lower pocket density before it is routed again.
+
 3 Own checks
 ============
 

@@ -42,6 +42,7 @@ R9    0f6052c  partition  final    -14.8       -0.285       -7.9         0      
 R10   0f6052c  partition  final    +3.9        0            +7.4         0          2         48    1,471
 R10   0f6052c  top        cts      -0.01       -0.00001     +7.0         --         --        48    --
 R10   0f6052c  top        grouted  --          --           --           607        --        48    --
+R10   0f6052c  top        routed   --          --           --           --         85,006    48    --
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -57,4 +58,5 @@ R1 ran on an RTL that was not committed, with the link row inputs budgeted at
 700 ps outside the partition. "--" marks a figure the run did not record. In
 run R7 detailed routing stopped on unreachable pins, and in run R8 it was
 stopped at its fifteenth iteration with about 140 markers left. Run R10's top
-had no repair on global-route parasitics (its record says why).
+had no repair on global-route parasitics, and its detailed routing was
+stopped after the first iteration (its record says why).

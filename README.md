@@ -58,8 +58,11 @@ checks pass, and all that fails is on the pending list, namely two router
 spacing markers, 22 slew misses, a static drop 0.07 points over its share and
 the mutant bar. The top `ferret_drs` has
 its scan chains, its clock tree (repaired to -0.01 ps on placement
-parasitics) and its global route; its detailed routing, GDS, full sign-off
-run, flat timing and the IR sum were not finished at this commit.
+parasitics) and its global route (607 overflows, crowded beside the list file
+pocket). Its detailed routing was stopped after a first iteration that left
+85,006 markers in the same place, so the top goes back to placement with a
+lower pocket density. Its GDS, full sign-off run, flat timing and the IR sum
+were not made at this commit.
 
 Open items are listed in signoff/pending, each with its figure. At this
 commit they are:
