@@ -270,3 +270,25 @@ check-floorplan     pass once the fill and decap cells of the final stage are
 
 ``make handoff`` wrote GDS, LEF, Liberty for each corner (one session a
 corner), netlist, SPEF, SDC per mode, UPF and pin order of both levels.
+
+8 Second top sign-off run
+=========================
+
+The top's full ``signoff run --record`` was made again on the same R12
+layout with the configuration and constraints of commit 1f90529 (the shift
+constraints of commit 600ef3f and the pending rows of the first run in
+place). It took 61 minutes at 8 cores and gave SIGNOFF OPEN with 23 checks
+passed; open: mutants, rtl, ir, slack, electrical and levels, each on its
+pending row. Setup read -44.05 ps (func, SS) and hold -0.6 ps (FF) as
+before; the shift mode's setup passed. runs/signoff.csv holds this run's
+figures.
+
+The rtl check's list of points that it does not prove (points.txt in its
+folder) was read. The registers it leaves without a partner carry the same
+names on both sides: 3,557 of the RTL and 3,534 of the final netlist, among
+them the tenant lists' ``head``, ``next``, ``tail``, ``head_shadow`` and
+``tail_shadow`` arrays (495 to 1,035 bits each) and the twelve bits of the
+link banks' ``head``. The tenant lists' arrays have no reset; the link
+banks' ``head`` has one. The 233 registers that it pairs and finds different
+are the tenant lists' ``head`` bits, whose next states read the unpaired
+arrays. Why same-named registers stay unpaired was not found.

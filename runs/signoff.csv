@@ -7,13 +7,13 @@ ferret_drs,bench_visit_interval_cycles,2
 ferret_drs,cell_area_um2,11728.6
 ferret_drs,core_area_um2,51195.5
 ferret_drs,die_area_um2,59497.5
-ferret_drs,excepted_endpoints,44
+ferret_drs,excepted_endpoints,40
 ferret_drs,exceptions,16
 ferret_drs,hold_slack_ns,-0.000614
 ferret_drs,max_delays_ns,1.111
 ferret_drs,period_ns,1.111
 ferret_drs,power_mw,89.9719
-ferret_drs,setup_slack_ns,-3.29618
+ferret_drs,setup_slack_ns,-0.04405
 ferret_drs,synth_cells,88583
 ferret_drs,timed_endpoints,68864
 ferret_drs,wire_length_um,871391
