@@ -34,23 +34,33 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# A hardened block's own tree takes about 175 ps, which the tree builder
-# would balance with a chain of delay buffers ahead of every register. The
-# clock gate of such a block takes its clock from the port instead, so that
-# the block's registers see about the arrival of the top's.
+# A hardened block's clock gate stands beside the block's clock pin, so that
+# the gate's weak output drives only a few microns. In run R12 it was placed
+# by its enable logic, 117 um from the pin, and drove it at up to 0.51 ns of
+# slew; the block's registers were clocked 194 ps after the top's.
 set clock_root [[[block] findBTerm core_clk] getNet]
+set block_gates {}
 foreach inst [[block] getInsts] {
     if {![string match "ICG*" [[$inst getMaster] getName]]} continue
-    set feeds_block 0
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] && ![string match "fakeram*" [$master getName]]} { set feeds_block 1 }
+        if {[$master isBlock] && ![string match "fakeram*" [$master getName]]} {
+            lappend block_gates [list $inst $iterm]
+        }
     }
-    if {!$feeds_block} continue
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $clock_root
-    puts "[$inst getName] clocked from the port net [$clock_root getName]"
+}
+foreach entry $block_gates {
+    lassign $entry gate block_pin
+    lassign [$block_pin getAvgXY] found pin_x pin_y
+    set first_row [lindex [[block] getRows] 0]
+    set row_height [[$first_row getSite] getHeight]
+    set row_y [lindex [$first_row getOrigin] 1]
+    set gate_x [expr {$pin_x - [[$gate getMaster] getWidth] - [[block] micronsToDbu 1.0]}]
+    set gate_y [expr {$row_y + (($pin_y - $row_y) / $row_height) * $row_height}]
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+    puts [format "%s placed at (%.3f, %.3f) um, beside %s/%s" [$gate getName] \
+        [microns $gate_x] [microns $gate_y] [[$block_pin getInst] getName] [[$block_pin getMTerm] getName]]
 }
 
 # Leaf nets are driven by a tree buffer and clock registers
@@ -100,6 +110,84 @@ foreach entry $sram_clocks {
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# The block's registers are clocked about upper_insertion after its clock
+# pin: a mean of 177.8 ps at SS in the partition's final clock report of run
+# R12. Its clock gate takes its clock from the tree net that brings the pin
+# nearest to the top registers' mean arrival less that insertion, each
+# candidate measured with its load on the tree. The port net itself is no
+# candidate: the port's driver reached the gate at 0.36 ns of slew, and a
+# BUFx12 of the gate's own on it brought the pin 42 ps later than the
+# target, where the net after the port's first buffer came within 8 ps.
+set upper_insertion 177.8
+proc register_mean {} {
+    set sum 0.0
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {![string match "*DF*" [[$inst getMaster] getName]]} continue
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+if {[llength $block_gates] > 0} {
+    estimate_parasitics -placement
+    set target [expr {[register_mean] - $upper_insertion}]
+    # Candidates are the nets of the core clock's tree buffers whose driver
+    # output arrives before the target, found from the port down
+    set candidates {}
+    set front [list $clock_root]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set buffer [$iterm getInst]
+                if {![string match "BUF*" [[$buffer getMaster] getName]]} continue
+                set output [$buffer findITerm Y]
+                set child [$output getNet]
+                if {$child eq "NULL"} continue
+                set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+                if {$arrival ne "" && $arrival < $target} {
+                    lappend candidates $child
+                    lappend next $child
+                }
+            }
+        }
+        set front $next
+    }
+    foreach entry $block_gates {
+        lassign $entry gate block_pin
+        set clock_pin [$gate findITerm CLK]
+        set pin_name "[[$block_pin getInst] getName]/[[$block_pin getMTerm] getName]"
+        set best {}
+        set best_error {}
+        foreach net $candidates {
+            $clock_pin disconnect
+            $clock_pin connect $net
+            estimate_parasitics -placement
+            # A tap loads its net, which can move the top's registers too
+            set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+            set error [expr {abs($arrival - ([register_mean] - $upper_insertion))}]
+            puts [format "  tap %s: %s at %.1f ps, %.1f ps from the target" [$net getName] $pin_name $arrival $error]
+            if {$best eq "" || $error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best eq ""} { error "no tree net arrives before the target of $pin_name" }
+        $clock_pin disconnect
+        $clock_pin connect $best
+        estimate_parasitics -placement
+        set mean [register_mean]
+        puts [format "%s clocked from %s: %s at %.1f ps, slew %.1f ps, target %.1f ps (register mean %.1f less %.1f)" \
+            [$gate getName] [$best getName] $pin_name \
+            [get_property [get_pins $pin_name] arrival_max_rise] \
+            [get_property [get_pins $pin_name] slew_max_rise] [expr {$mean - $upper_insertion}] $mean $upper_insertion]
+    }
+}
 
 # The scan enable is left free, so that shift paths get their hold repair
 # with the functional ones

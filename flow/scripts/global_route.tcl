@@ -63,24 +63,36 @@ report_tns
 # time at hand
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
     global_route -start_incremental
-    repair_design
+    # Routes after detailed routing run longer than the global ones: run R12's
+    # top left 27 pins over the 0.32 ns slew limit with no margin here
+    repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_last_gasp
-    repair_timing -hold -hold_margin 10 -allow_setup_violations
+    # Run R12's top kept +4.9 ps of hold here with a 10 ps margin and ended
+    # at -0.6 ps at FF after detailed routing
+    repair_timing -hold -hold_margin 15 -allow_setup_violations
 
     # SLVT cells on paths with slack go back to slower cells, which keeps the
     # SLVT share within its limit and cuts leakage. Downsizing can leave a weak
     # driver on a wide net, so electrical repair follows. At the top the
     # recovery had not finished its first pass after 20 minutes, and its SLVT
     # share after the tree is 24.9%, so the top skips it.
+    # The recovery leaves the partition at +8 ps on these routes, under the
+    # repair's 20 ps margin, so setup and hold repair follow it.
     if {$level ne "ferret_drs"} {
         repair_timing -recover_power 100
-        repair_design
+        repair_design -slew_margin 20 -cap_margin 10
+        repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_last_gasp
+        repair_timing -hold -hold_margin 10 -allow_setup_violations
     }
     join_region_groups
     detailed_placement -max_displacement {60 40}
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
+    # On a trial of this stage, legalisation and the new routes took the
+    # partition from +20.3 ps after repair to -57.4 ps here. A second
+    # incremental round to mend that stopped with a segmentation fault in
+    # global_route -start_incremental, so the ECO stage repairs what is left.
     estimate_parasitics -global_routing
     puts "global route, after repair"
     report_worst_slack -max
