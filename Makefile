@@ -379,7 +379,7 @@ early: $(UPPER_DIR)/placed.odb $(TOP_DIR)/placed.odb
 # Every level to GDS and its views, the sign-off command on the partition and
 # then the top, and the project's own checks. Each step runs even when one
 # before it failed, and the target fails at the end if any did.
-OWN_CHECKS = flat-timing ir-sum check-scan check-xprop check-domain-off check-slvt check-floorplan
+OWN_CHECKS = flat-timing ir-sum ir-distributed check-scan check-xprop check-domain-off check-slvt check-floorplan
 
 .PHONY: signoff
 signoff:

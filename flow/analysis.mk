@@ -126,3 +126,36 @@ CLOCK_CORNER ?= SS
 clock-report:
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=final CORNER_NAME=$(CLOCK_CORNER) SDC=constraints/ferret_upper.func.sdc,flow/scripts/clock_report.tcl,clock_report_$(CLOCK_CORNER))
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV) STAGE=final CORNER_NAME=$(CLOCK_CORNER) SDC=constraints/ferret_drs.func.sdc,flow/scripts/clock_report.tcl,clock_report_$(CLOCK_CORNER))
+
+# -----------------------------------------------------------------------------
+# The top's drop with the partition's current spread along its supply straps
+# -----------------------------------------------------------------------------
+
+# Sign-off's ir check takes a hardened block's current in at one node of each
+# supply pin, the middle of each of the partition's M7 straps. This analysis
+# lets it in every 5.4 um, where the partition's own M6 straps cross them,
+# and adds the partition's own drop as ir-sum does. It reads the top's
+# sign-off run (layout, power per instance) and the partition's.
+IR_DIST_DIR  ?= $(BUILD)/ir_distributed
+IR_DIST_STEP ?= 5.4
+IR_DIST_RUN  ?= $(SIGNOFF_OUT)/ferret_drs
+
+.PHONY: ir-distributed ir-distributed-bad
+
+ir-distributed:
+	@status=0; \
+	python3 scripts/ir_distributed.py --odb $(IR_DIST_RUN)/layout/final.odb --top-run $(IR_DIST_RUN) \
+	    --partition-report $(IR_UPPER_REPORT) --config signoff/ferret_drs.toml \
+	    --step $(IR_DIST_STEP) --out $(IR_DIST_DIR) || status=1; \
+	if [ -f $(IR_DIST_DIR)/top.json ]; then \
+	    python3 scripts/ir_sum.py --top $(IR_DIST_DIR)/top.json --partition $(IR_UPPER_REPORT) \
+	        --config signoff/ferret_drs.toml --bumps flow/top/bumps.csv || status=1; \
+	else status=1; fi; \
+	exit $$status
+
+# Whole straps, as sign-off takes them, must fail the top's 2% share
+ir-distributed-bad:
+	! $(MAKE) --no-print-directory IR_DIST_STEP=0 IR_DIST_DIR=$(BUILD)/ir_distributed_bad ir-distributed \
+	    > $(BUILD)/ir_distributed_bad.log 2>&1
+	grep -q '^FAIL VDD_Q: ' $(BUILD)/ir_distributed_bad.log
+	@echo "the distributed IR analysis fails on whole straps as it should"
