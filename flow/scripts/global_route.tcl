@@ -68,8 +68,11 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_last_gasp
     # Run R12's top kept +4.9 ps of hold here with a 10 ps margin and ended
-    # at -0.6 ps at FF after detailed routing
-    repair_timing -hold -hold_margin 15 -allow_setup_violations
+    # at -0.6 ps at FF after detailed routing. With a 15 ps margin the top
+    # found 2,712 endpoints to repair and had not finished after 25 minutes,
+    # so only the partition takes the larger margin.
+    set hold_margin [expr {$level eq "ferret_drs" ? 10 : 15}]
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
     # SLVT cells on paths with slack go back to slower cells, which keeps the
     # SLVT share within its limit and cuts leakage. Downsizing can leave a weak
