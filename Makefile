@@ -67,8 +67,11 @@ export GLOBAL_TIMING_DRIVEN ?= 1
 
 # ECO_SKIP=1 passes a routed database on to the final stage unchanged, where
 # the time for the ECO's second detailed route is not at hand; sign-off then
-# judges the routed slack
+# judges the routed slack. The top skips its ECO by default: the ECO routes
+# every net again, which at the top takes as long as its first detailed route
+# (2 h 12 min at 8 threads in run R12).
 ECO_SKIP ?=
+ECO_SKIP_ferret_drs ?= 1
 
 # -----------------------------------------------------------------------------
 # Content signatures
@@ -80,10 +83,12 @@ ECO_SKIP ?=
 SIG_DIR = $(BUILD)/sig
 sigs    = $(addprefix $(SIG_DIR)/,$(addsuffix .sig,$(1)))
 
+# Each make writes its own temporary file, so that two makes side by side
+# (make signoff runs both levels at once) do not share one
 $(SIG_DIR)/%.sig: FORCE
 	@mkdir -p $(dir $@)
-	@md5sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $* > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -143,7 +148,7 @@ $(1)/routed.odb: $(1)/grouted.odb $(call sigs,flow/scripts/detail_route.tcl)
 	$$(call run_stage,$(1),$(2),flow/scripts/detail_route.tcl,detail_route)
 
 $(1)/eco.odb: $(1)/routed.odb $(call sigs,flow/scripts/eco.tcl $(3))
-	$$(if $$(ECO_SKIP),cp $$< $$@,$$(call run_stage,$(1),$(2),flow/scripts/eco.tcl,eco))
+	$$(if $$(or $$(ECO_SKIP),$$(ECO_SKIP_$(notdir $(1)))),cp $$< $$@,$$(call run_stage,$(1),$(2),flow/scripts/eco.tcl,eco))
 
 $(1)/final.odb $(1)/final.v $(1)/final.def $(1)/final.SS.spef $(1)/final.TT.spef $(1)/final.FF.spef &: \
         $(1)/eco.odb $(call sigs,flow/scripts/final.tcl)
@@ -381,9 +386,28 @@ early: $(UPPER_DIR)/placed.odb $(TOP_DIR)/placed.odb
 # before it failed, and the target fails at the end if any did.
 OWN_CHECKS = flat-timing ir-sum ir-distributed check-scan check-xprop check-domain-off check-slvt check-floorplan
 
+# Threads of each level when both run side by side
+UPPER_CORES ?= 6
+TOP_CORES   ?= 12
+
+# Both levels to GDS and their views from a clean checkout: the partition
+# through its tree, whose timing views let the top start; the partition to
+# its final stage and the top to its ECO stage side by side; then the
+# partition's final views, the top's final stage and every hand-off view.
+.PHONY: signoff-build
+signoff-build:
+	$(MAKE) synth
+	$(MAKE) NUM_CORES=$(UPPER_CORES) UPPER_LIB_FROM=cts upper-abstract
+	@status=0; \
+	$(MAKE) NUM_CORES=$(UPPER_CORES) upper-final > $(BUILD)/upper_final.log 2>&1 & upper=$$!; \
+	$(MAKE) NUM_CORES=$(TOP_CORES) UPPER_LIB_FROM=cts $(TOP_DIR)/eco.odb || status=1; \
+	wait $$upper || { status=1; echo "the partition stopped, see $(BUILD)/upper_final.log"; }; \
+	exit $$status
+	$(MAKE) NUM_CORES=$(TOP_CORES) handoff
+
 .PHONY: signoff
 signoff:
-	$(MAKE) handoff
+	$(MAKE) signoff-build
 	failed=""; \
 	signoff run signoff/ferret_upper.toml || failed="$$failed ferret_upper"; \
 	signoff run signoff/ferret_drs.toml || failed="$$failed ferret_drs"; \

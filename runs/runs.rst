@@ -50,10 +50,14 @@ R12   51f1006  partition  final    -33.3       -0.149       +7.4         0      
 R12   51f1006  top        cts      +9.7        0            +6.0         --         --        48    --
 R12   51f1006  top        grouted  -9.5        -0.071       +4.9         0          --        48    --
 R12   51f1006  top        final    -44.0       -1.778       -0.6         0          0         48    11,729
+R13   51f1006  partition  grouted  -80.3       -0.318       +7.2         0          --        48    --
+R13   51f1006  partition  final    -21.8       --           +10.2        0          0         48    1,534
+R13   51f1006  top        cts      +8.3        0            +7.3         --         --        48    --
+R13   51f1006  top        grouted  -28.7       -0.591       +6.1         0          --        48    --
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
-to R7 and R9 to R12 each have a record in this folder, titled by the run, and
+to R7 and R9 to R13 each have a record in this folder, titled by the run, and
 run R8 is described in the record of run R9. Run R6 used the
 RTL of commit dad959f with the placement region of the flow commit that
 follows it. Runs R8 to R10 used the RTL of commit 0f6052c, each with the flow
@@ -79,3 +83,10 @@ Run R11 used the RTL of commit 51f1006 (the DR-18 fix) and rebuilt only the
 top, from its floorplan. The partition's full sign-off run of run R11 read
 run R10's partition layout with that RTL and gave the same figures as run
 R10, so it has no row of its own.
+
+Run R13 used run R12's synthesis (RTL of commit 51f1006) and the flow of
+commit 1ef2c3e: the partition from its tree stage, the top from its
+floorplan, with the partition's clock gate beside its clock pin. The
+partition's final row is its full sign-off run (worst of setup -13.7 ps and
+output setup -21.8 ps; TNS not summed). The top was in detailed routing
+when the run was recorded.

@@ -25,29 +25,30 @@ runs/ferret_upper_routed.png.
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. All come from run R12 (runs/r12_rebuild.rst): both levels built from
-an empty build folder with the RTL of commit 51f1006 and the flow of commit
-0670c09, the top's final stage reached with `make ECO_SKIP=1`, and each
-level's full `signoff run` (the partition with the configuration of commit
-9be3246, the top with that of commit 30fb87b). Every
-slack through a macro is an estimate, because the SRAM views are typical
-only.
+figures. The partition's come from run R13 (runs/r13_clock_gate.rst): the
+flow of commit 1ef2c3e from the partition's tree stage on, the RTL of
+commit 51f1006, and its full `signoff run` with the configuration of the
+commit that records it. The top's come from run R12 (runs/r12_rebuild.rst):
+both levels built from an empty build folder with the flow of commit
+0670c09, the top's final stage reached without an ECO, and the top's second
+full `signoff run` (configuration of commit 1f90529). Every slack through a
+macro is an estimate, because the SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Requests per cycle (8 or more active queues) | 1.0 | 1.0 | bench workload run |
 | Cycles between visit starts | 2.0 at most | 2.0 | bench visit_rate run |
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
-| Setup, partition, every mode and corner | no negative slack | -33.3 ps at SS in func (8 endpoints), output setup -13.2 ps (miss, listed); TT and FF met | sign-off, run R12 |
-| Hold, partition, every mode and corner | no negative slack | +7.4 ps | sign-off, run R12 |
-| Setup, top, every mode and corner | no negative slack | -44.0 ps at SS in func (102 endpoints, 1.78 ns in all) and -23.0 ps in func_qoff (miss, listed); the run also read -3.3 ns in shift on the pm_clk chain's scan ports, budgeted against core_clk, which the shift constraints of commit 600ef3f now budget against pm_clk | sign-off, run R12 |
+| Setup, partition, every mode and corner | no negative slack | -13.7 ps at SS in func (5 endpoints), output setup -21.8 ps (2 endpoints) (miss, listed); TT and FF met | sign-off, run R13 |
+| Hold, partition, every mode and corner | no negative slack | +10.2 ps | sign-off, run R13 |
+| Setup, top, every mode and corner | no negative slack | -44.0 ps at SS in func (102 endpoints, 1.78 ns in all) and -23.0 ps in func_qoff (miss, listed); shift met | sign-off, run R12 |
 | Hold, top, every mode and corner | no negative slack | -0.6 ps at FF (2 endpoints, miss, listed) | sign-off, run R12 |
-| Setup and hold, flat across both levels | no negative slack | setup -140.5 ps and hold -65.5 ps at SS in func, hold -19.8 ps at TT and -0.7 ps at FF (miss); every failing path crosses the partition's boundary | `make flat-timing`, run R12 |
-| Routed design rules, partition | clean | clean (router, rules and the DRC deck) | sign-off, run R12 |
+| Setup and hold, flat across both levels | no negative slack | setup -140.5 ps and hold -65.5 ps at SS in func, hold -19.8 ps at TT and -0.7 ps at FF (miss); every failing path crosses the partition's boundary, whose registers were clocked 194 ps after the top's | `make flat-timing`, run R12 |
+| Routed design rules, partition | clean | clean (router, rules and the DRC deck) | sign-off, run R13 |
 | Routed design rules, top | clean | clean (router, rules and the DRC deck on 120 of 600 windows) | sign-off, run R12 |
-| Slew, capacitance and fanout | within limits | partition: 27 pins over the slew limit at SS (worst 0.52 ns against 0.32); top: 27 pins at SS (worst 0.51 ns, the partition's clock gate output) | sign-off, run R12 |
-| Static IR drop, partition share | 0.4% | 0.333% VDD, 0.333% VSS | sign-off, run R12 |
-| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak | top VDD_Q 2.98%, VSS 2.56% (miss); summed with the partition 3.32% and 2.89% at peak, 4.15% and 3.61% at 1.25 times (miss) | sign-off and `make ir-sum`, run R12 |
+| Slew, capacitance and fanout | within limits | partition: 7 pins over the slew limit at SS (worst 0.40 ns against 0.32); top: 27 pins at SS (worst 0.51 ns, the partition's clock gate output) | sign-off, runs R13 and R12 |
+| Static IR drop, partition share | 0.4% | 0.333% VDD, 0.333% VSS | sign-off, run R13 |
+| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.98%, VSS 2.56% (open, listed with a 'tool:' reason: sign-off lets the partition's current in at the middle of each of its supply straps); own stand-in `make ir-distributed`, which lets it in every 5.4 um: top 0.228% and 0.806%, summed with the partition 0.561% and 1.139% at peak, 0.701% and 1.424% at 1.25 times (pass) | sign-off and `make ir-distributed`, run R12 |
 | Placed cells, both levels | about 50,000 | 117,332 with ties and buffers at placement (miss) | run R6, 48 tenants |
 | SLVT share | 28% of cells at most | 21.5% partition, 25.1% top, 24.6% together | `make check-slvt`, final databases of run R12 |
 | Mutants caught (sign-off bar 85% of 30) | 26 of 30 | top 24, partition 25 (misses, listed) | sign-off |
@@ -57,65 +58,71 @@ only.
 
 ## Status
 
-The design is not signed off. Run R12 rebuilt both levels from an empty
-build folder with every fix of run R11 and took each through its full
-`signoff run`.
+The design is not signed off. Both levels have a recorded full
+`signoff run` whose verdict is SIGNOFF OPEN: every miss is on the pending
+list (signoff/pending) with its figure.
 
-The top's run gives SIGNOFF FAIL with 23 checks passed (lock, placement,
-design, bench, crossings, equiv, gatesim, lvs, drc, routing, clocks, sdc and
-the rest). Its misses were listed in signoff/pending after it ran, each with
-its figure, which is why it reads FAIL and not OPEN:
+- ferret_upper, run R13: SIGNOFF OPEN, 24 checks passed; open: mutants,
+  slack (setup -13.7 ps, output setup -21.8 ps at SS) and electrical (7 slew
+  pins at SS, worst 0.40 ns).
+- ferret_drs, run R12's layout, second run: SIGNOFF OPEN, 23 checks passed;
+  open: mutants, rtl, ir, slack (setup -44.0 ps in func and -23.0 ps in
+  func_qoff at SS, hold -0.6 ps at FF), electrical (27 slew pins, worst
+  0.51 ns) and levels (the partition's run is OPEN).
 
-- setup at SS, -44.0 ps in func (102 endpoints) and -23.0 ps in func_qoff,
-  and hold -0.6 ps at FF. The partition's clock gate stands 117 um from the
-  partition's clock pin and drives it at up to 0.51 ns of slew, so the
-  partition's registers are clocked about 160 to 190 ps after the top's
-  (`make clock-report`); flat timing across both netlists reads -140.5 ps of
-  setup and -65.5 ps of hold at SS in func. The routed top had no ECO.
-- 27 pins over the slew limit at SS, the worst at that clock gate.
-- static IR drop of 2.98% on VDD_Q and 2.56% on VSS over the partition,
-  against the top's 2% share; summed with the partition's 0.333%, 3.32% and
-  2.89% at peak power (2.4% allowed).
-- the rtl check leaves 3,557 of the top's 7,402 RTL registers without a
-  partner, among them the link banks' head pointers, and finds 4,786 next
-  states different, while equiv and gatesim pass on the same netlist and the
-  partition's rtl check proves the same module; the cause is not
-  established.
-- the shift mode timed the pm_clk chain's scan ports against core_clk
-  (-3.3 ns). The shift constraints of commit 600ef3f budget them against
-  pm_clk; `signoff run --only slack,sdc,constrained,exceptions` on the same
-  layout then found no shift miss, but no full run has used them.
+What is open, by class:
 
-The partition's run gives SIGNOFF OPEN with 24 checks passed: its grid now
-meets the 0.4% IR share and the gap between paired link banks cleared the M4
-markers, while setup at SS (-33.3 ps) and 27 slew pins stay open. The ECO
-routes every net again after its repair, which moved the worst paths by up to
-30 ps; starting detailed routing with slack in hand (setup repair after the
-global-route stage's power recovery) is the next change.
+- Timing at the top. In run R12 the partition's clock gate stood 117 um from
+  the partition's clock pin and drove it at up to 0.51 ns of slew, so the
+  partition's registers were clocked about 194 ps after the top's
+  (`make clock-report`); flat timing across both netlists read -140.5 ps of
+  setup and -65.5 ps of hold at SS in func. Run R13 places the gate beside
+  the pin and clocks it from the tree net that brings the pin to the top's
+  mean arrival less the partition's own insertion (210.6 ps for a target of
+  208.0 ps at the tree stage, against 346 ps before); its top was routing
+  when this commit was made, and has no sign-off run yet. The routed top
+  has no ECO: a full ECO routes every net again for about as long as the
+  first detailed route, and an ECO that keeps the routing, tried on a copy
+  of the partition in run R12, reported 407,906 markers in its first
+  routing iteration (cause not found).
+- Timing and slew in the partition: the ECO meets setup with a 25 ps margin
+  and then routes every net again, which moves the worst paths by up to
+  30 ps. At global route, legalisation and the new routes took the
+  partition from +20.3 ps after repair to -57.4 ps (trial) and -80.3 ps
+  (run R13); a second incremental round stopped with a segmentation fault
+  in `global_route -start_incremental`.
+- IR at the top. Sign-off reads VDD_Q 2.98% and VSS 2.56% against the top's
+  2% share. Its ir check lets a hardened block's current in at one node of
+  each supply pin, the middle of each of the partition's seven 182 um M7
+  straps, so the whole current runs along up to 5.5 um of 0.544 um strap;
+  an own solve with M7's resistance near zero read 0.15%. The pending row's
+  reason starts with 'tool:', and `make ir-distributed` stands in: it lets
+  the current in every 5.4 um, where the partition's own M6 straps feed its
+  M7 straps, and reads 0.228% and 0.806% at the top, 0.561% and 1.139%
+  summed with the partition at peak power, 0.701% and 1.424% at 1.25 times
+  (pass; 2.4% and 3% allowed). `make ir-sum` on sign-off's figures still
+  fails (3.32% and 2.89% at peak).
+- The rtl check at the top leaves 3,557 of 7,402 RTL registers without a
+  partner although the same names stand in the final netlist (the tenant
+  lists' head, next, tail and shadow arrays, which have no reset, and the
+  link banks' head pointers), and finds 4,786 next states different; equiv
+  and gatesim pass on the same netlist, and the partition's rtl check proves
+  the same link bank module. The cause is not established.
+- Mutants: 24 of 30 at the top and 25 of 30 in the partition, against the
+  bar of 26, with the reason of each survivor on its pending row.
+- Size: 117,332 placed cells against about 50,000, at 48 tenants.
+- Pop loop (DR-10) in flat timing: P2 -105.7 ps at SS in run R12, with the
+  partition clocked 194 ps late.
+- `make signoff` has not been run as one command from a clean checkout. Run
+  R12 ran its stages one by one from an empty build folder, and run R13
+  reused run R12's synthesis and placement of the partition. The target now
+  builds both levels side by side (`make signoff-build`) and needs about
+  five hours on 15 cores, most of it the top's detailed routing.
 
-Open items are listed in signoff/pending, each with its figure. At this
-commit they are:
-
-- the mutant bar at both levels, with the reason of each survivor;
-- the placed cell count, about twice the requirement's 50,000 even at 48
-  tenants;
-- the pop loop's link data path (P2), -105.7 ps of setup in flat timing at SS, with the partition clocked 194 ps late;
-- the partition's setup and slew misses after its ECO;
-- the top's misses of run R12 above (slack, slew, IR and the rtl check).
-
-An ECO that keeps the routed wiring was tried on a copy of the partition
-and its first routing iteration reported 407,906 markers; the cause was not
-found, and a full ECO at the top takes as long as its first detailed route
-(2 h 12 min), so the top has no ECO in run R12.
-
-The next work, in this order: the partition's clock gate beside its clock
-pin with a buffered port net, setup repair after the partition's power
-recovery at global route, a denser top grid over the partition, then both
-levels again and the top's full sign-off run with the pending rows in place.
-`make signoff` has not been run as one command from a clean checkout: run
-R12 ran its stages from an empty build folder with `make UPPER_LIB_FROM=cts`
-for the top's placement and tree and `make ECO_SKIP=1` for the top's final
-stage.
+The next work, in this order: `make signoff` from a clean checkout at the
+start of a session; the top's sign-off run on run R13's layout (or the
+clean build's) with flat timing and the clock report, to see the partition's
+clock arrive with the top's; an ECO that keeps the routing; the mutant bar.
 
 ## RTL freeze
 
@@ -154,13 +161,15 @@ checks on their bad inputs (chains and bumps, SLVT share, IR sum), and
 | `make upper` | the partition to GDS, with its abstract and timing views |
 | `make top` | the top to GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF and pin order of both levels into build/handoff |
-| `make signoff` | both levels to their views, `signoff run` on the partition and then the top, and the own checks |
+| `make signoff` | `make signoff-build`, `signoff run` on the partition and then the top, and the own checks |
 | `make check-scan`, `check-xprop`, `check-domain-off`, `check-slvt`, `check-floorplan` | the own checks, each with a `-bad` twin that must fail |
 | `make flat-timing`, `make ir-sum` | flat timing across both levels and the summed IR drop, from the sign-off runs |
+| `make ir-distributed` | the top's drop on VDD_Q and VSS with the partition's current let in every 5.4 um of its supply straps, summed with the partition's own drop (stand-in for sign-off's ir check at the top, see Status); `-bad` twin with whole straps |
+| `make signoff-build` | both levels to GDS and views from a clean checkout: the partition through its tree, then the partition to its final stage (`UPPER_CORES` threads, 6) beside the top to its ECO stage against the partition's tree-stage views (`TOP_CORES`, 12), then the partition's final views, the top's final stage and the hand-off views |
 | `make clock-report` | clock arrival and skew at the port registers, macros and all registers of both final databases |
 | `make pictures`, `make pictures-routed` | layout pictures of the placed or final databases into runs/ |
 | `make UPPER_LIB_FROM=cts ...` | the top placed and its tree built against the partition's tree-stage timing views, before the partition is routed |
-| `make ECO_SKIP=1 ...` | a routed level passed to its final stage without the ECO's second detailed route |
+| `make ECO_SKIP=1 ...` | a routed level passed to its final stage without the ECO's second detailed route; the top skips it by default (`ECO_SKIP_ferret_drs=1`), since its ECO routes every net again for about as long as its first detailed route |
 | `make bumps`, `make power-sources` | the bump plan and the sign-off supply points from the top's grid |
 | `make early` | `signoff run --early` on both placed levels |
 
@@ -169,8 +178,9 @@ final, each saving its database under build/flow/LEVEL. A stage runs again
 when the content of its scripts or constraints changes (content signatures
 in build/flow/sig). Results go to build/, which is meant to be a link to a
 folder under /var/cache and is never committed. Detailed routing repeats
-exactly only at a fixed thread count: `NUM_CORES` is 8 unless given, and run
-R12 built the partition with `NUM_CORES=6` and the top with 8.
+exactly only at a fixed thread count: `NUM_CORES` is 8 unless given, run
+R12 built the partition with `NUM_CORES=6` and the top with 8, and run R13
+(like `make signoff-build`) the partition with 6 and the top with 12.
 
 ## Tools
 
