@@ -170,3 +170,90 @@ Power at the bench workload     31.15 mW              31.19 mW
 The setup miss fell from 8 endpoints and 33.3 ps to 5 and 13.7 ps, and the
 slew misses from 27 pins to 7, for 44 um2 more cell area; the output setup
 miss grew by 8.6 ps. runs/signoff.csv holds this run's figures.
+
+6 Top
+=====
+
+Detailed routing at 12 threads took 1 h 55 min (peak 35.1 GB) and
+converged to no marker in seven iterations (35,568, 6,932, 5,718, 234, 12,
+5 and 0). The routed database went to the final stage without an ECO (the
+top's default now, ``ECO_SKIP_ferret_drs = 1``). The final stage's own
+timing report, through the partition's final timing views, read -10.6 ps of
+setup at SS in func with -144.2 ps of TNS, worst inside ``u_visit``
+(``current_select[0]`` to ``u_splitter/size[0]``); run R12's read -44.0 ps
+and -1.78 ns, worst from the partition into ``u_visit``.
+
+The project's clock report (``make clock-report``) on both final databases
+at SS:
+
+=========================  =====  ==========  ==========  ==========  ========
+Clock pins                 Pins   Min (ps)    Mean (ps)   Max (ps)    Skew
+=========================  =====  ==========  ==========  ==========  ========
+top, all registers         10932  313.0       354.1       394.3       81.3
+top, SRAM clock pins       6      366.3       --          394.8       --
+partition's clock pin      1      178.6       --          --          --
+partition, all registers   1010   171.1       179.7       201.5       30.3
+=========================  =====  ==========  ==========  ==========  ========
+
+The partition's registers are clocked at about 178.6 + 179.7 = 358 ps,
+4 ps after the top registers' mean (run R12: 194 ps after).
+
+The routed pictures runs/ferret_drs_routed.png and
+runs/ferret_upper_routed.png are of run R13 (``make pictures-routed``).
+
+7 Top: partial sign-off, flat timing and IR
+===========================================
+
+There was no time for the top's full sign-off run in this run. ``signoff
+run --only slack,electrical,power,ir --out build/signoff/r13_top`` on the
+top's final layout (configuration of commit 1c144d4) gave SIGNOFF PARTIAL;
+it is not recorded in runs/signoff.csv.
+
+==================  ==========================================  ==========================
+Check               Run R13 (partial run)                       Run R12 (full run)
+==================  ==========================================  ==========================
+setup, func, SS     -10.6 ps (23 endpoints, 0.144 ns in all),   -44.0 ps (102 endpoints,
+                    ``u_visit/current_select[0]`` to            1.78 ns), from the
+                    ``u_visit/u_splitter/size[0]``              partition into ``u_visit``
+setup, func_qoff    -10.6 ps (23 endpoints), the same path      -23.0 ps (2 endpoints)
+hold, FF            -1.7 ps (1 endpoint, a cursor SRAM's        -0.6 ps (2 endpoints)
+                    ``wd_in[183]``)
+slew, SS            7 pins (worst 0.378 ns at                   27 pins (worst 0.51 ns at
+                    ``place19333/Y``, then the clock gate's SE  the clock gate's output)
+                    input at 0.369 ns)
+slew, TT and FF     1 pin at TT (the clock gate's SE), none at  12 and 16 pins
+                    FF
+power               90.0 mW                                     89.97 mW
+ir                  VDD_Q 2.99%, VSS 2.56% (VDD passes)         2.98% and 2.56%
+==================  ==========================================  ==========================
+
+The clock gate's SE input is the test enable, whose net now runs to the
+gate beside the partition's pin.
+
+``make ir-distributed`` on this layout gives the same figures as on run
+R12's (the grid did not change): 0.228% and 0.806% at the top, summed with
+the partition 0.561% and 1.139% at peak and 0.701% and 1.424% at 1.25
+times, which pass.
+
+``make flat-timing`` (``FLAT_TOP_OUT=build/signoff/r13_top``, modes func
+and func_qoff; shift was left out for time) read the top's netlist and
+parasitics from that partial run and the partition's from its full run:
+
+=========  ======  ==========  =========  ==========  =========  ===========
+Mode       Corner  Setup (ps)  Failing    Hold (ps)   Failing    Partition
+                                                                 less top
+=========  ======  ==========  =========  ==========  =========  ===========
+func       SS      -10.6       24         +21.9       0          +4.4 ps
+func_qoff  SS      -10.6       23         +21.8       0          --
+func       TT      +222.0      0          +11.9       0          -3.3 ps
+func_qoff  TT      +222.3      0          +11.9       0          --
+func       FF      +258.3      0          -1.7        1          -6.9 ps
+func_qoff  FF      +258.8      0          -1.7        1          --
+=========  ======  ==========  =========  ==========  =========  ===========
+
+Run R12 read -140.5 ps of setup and -65.5 ps of hold at SS in func, with
+the partition 193.8 ps late. The worst setup path is now inside ``u_visit``
+and the one hold miss at FF is the top's cursor SRAM input of the partial
+sign-off run; the worst boundary path is P1 (``u_wrr/prefetch_select`` into
+a partition link bank) at -2.3 ps, and P2 reads +45.7 ps. The target fails, as it should while any session
+does.

@@ -54,6 +54,7 @@ R13   51f1006  partition  grouted  -80.3       -0.318       +7.2         0      
 R13   51f1006  partition  final    -21.8       --           +10.2        0          0         48    1,534
 R13   51f1006  top        cts      +8.3        0            +7.3         --         --        48    --
 R13   51f1006  top        grouted  -28.7       -0.591       +6.1         0          --        48    --
+R13   51f1006  top        final    -10.6       -0.144       -1.7         0          0         48    --
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -62,7 +63,7 @@ run R8 is described in the record of run R9. Run R6 used the
 RTL of commit dad959f with the placement region of the flow commit that
 follows it. Runs R8 to R10 used the RTL of commit 0f6052c, each with the flow
 of its record. The placed pictures are of run R5, and ferret_upper_routed.png
-and ferret_drs_routed.png are the final layouts of run R12, all made by
+and ferret_drs_routed.png are the final layouts of run R13, all made by
 scripts/layout_picture.py.
 
 R1 ran on an RTL that was not committed, with the link row inputs budgeted at
@@ -77,7 +78,7 @@ commit 51f1006 and the flow of its record; its top went to the final stage
 without an ECO, and its final rows are those of each level's full sign-off
 run. The partition's final TNS counts setup only; the top's final hold is
 the worst over every mode and corner (-0.6 ps at FF). The routed pictures in
-this folder are of run R12.
+this folder were of run R12 until run R13 replaced them.
 
 Run R11 used the RTL of commit 51f1006 (the DR-18 fix) and rebuilt only the
 top, from its floorplan. The partition's full sign-off run of run R11 read
@@ -88,5 +89,6 @@ Run R13 used run R12's synthesis (RTL of commit 51f1006) and the flow of
 commit 1ef2c3e: the partition from its tree stage, the top from its
 floorplan, with the partition's clock gate beside its clock pin. The
 partition's final row is its full sign-off run (worst of setup -13.7 ps and
-output setup -21.8 ps; TNS not summed). The top was in detailed routing
-when the run was recorded.
+output setup -21.8 ps; TNS not summed). The top's final row comes from a
+partial sign-off run (slack, electrical, power and ir only), with hold the
+worst over func, func_qoff and shift at FF.

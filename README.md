@@ -15,24 +15,26 @@ switched rail VDD_Q.
 
 ![Routed top level](runs/ferret_drs_routed.png)
 
-The picture shows the routed top level `ferret_drs` of run R12 (made by
+The picture shows the routed top level `ferret_drs` of run R13 (made by
 scripts/layout_picture.py from its final DEF, with the partition drawn from
 its LEF): the always-on logic on the west, the link and cursor macro columns
 in the middle, and the partition `ferret_upper` on the east under the top's
-M7 to M9 grid. The routed partition of run R12 is in
+M7 to M9 grid. The routed partition of run R13 is in
 runs/ferret_upper_routed.png.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. The partition's come from run R13 (runs/r13_clock_gate.rst): the
-flow of commit 1ef2c3e from the partition's tree stage on, the RTL of
-commit 51f1006, and its full `signoff run` with the configuration of the
-commit that records it. The top's come from run R12 (runs/r12_rebuild.rst):
-both levels built from an empty build folder with the flow of commit
-0670c09, the top's final stage reached without an ECO, and the top's second
-full `signoff run` (configuration of commit 1f90529). Every slack through a
-macro is an estimate, because the SRAM views are typical only.
+figures. They come from run R13 (runs/r13_clock_gate.rst): the RTL of
+commit 51f1006 and the flow of commit 1ef2c3e, the partition rebuilt from
+its tree stage and signed off by a full `signoff run` (configuration of
+commit 1c144d4), and the top rebuilt from its floorplan, routed without an
+ECO, and judged by a partial `signoff run --only slack,electrical,power,ir`.
+The top's last full `signoff run` is run R12's (runs/r12_rebuild.rst; its
+layout built with the flow of commit 0670c09, configuration of commit
+1f90529); its figures stand beside run R13's where the table gives both.
+Every slack through a macro is an estimate, because the SRAM views are
+typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -41,14 +43,14 @@ macro is an estimate, because the SRAM views are typical only.
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
 | Setup, partition, every mode and corner | no negative slack | -13.7 ps at SS in func (5 endpoints), output setup -21.8 ps (2 endpoints) (miss, listed); TT and FF met | sign-off, run R13 |
 | Hold, partition, every mode and corner | no negative slack | +10.2 ps | sign-off, run R13 |
-| Setup, top, every mode and corner | no negative slack | -44.0 ps at SS in func (102 endpoints, 1.78 ns in all) and -23.0 ps in func_qoff (miss, listed); shift met | sign-off, run R12 |
-| Hold, top, every mode and corner | no negative slack | -0.6 ps at FF (2 endpoints, miss, listed) | sign-off, run R12 |
-| Setup and hold, flat across both levels | no negative slack | setup -140.5 ps and hold -65.5 ps at SS in func, hold -19.8 ps at TT and -0.7 ps at FF (miss); every failing path crosses the partition's boundary, whose registers were clocked 194 ps after the top's | `make flat-timing`, run R12 |
+| Setup, top, every mode and corner | no negative slack | run R13 (partial sign-off run): -10.6 ps at SS in func and func_qoff (23 endpoints, 0.144 ns in all), inside `u_visit`; run R12 (full run): -44.0 ps in func (102 endpoints) and -23.0 ps in func_qoff (miss, listed); shift met | sign-off, runs R13 and R12 |
+| Hold, top, every mode and corner | no negative slack | run R13: -1.7 ps at FF (1 endpoint, a cursor SRAM input); run R12: -0.6 ps at FF (2 endpoints) (miss, listed) | sign-off, runs R13 and R12 |
+| Setup and hold, flat across both levels | no negative slack | run R13: setup -10.6 ps at SS in func (24 endpoints, the same path inside `u_visit`), hold +21.9 ps at SS, +11.9 ps at TT and -1.7 ps at FF (1 endpoint, the top's cursor SRAM input), setup +222.0 ps at TT and +258.3 ps at FF; the partition's registers are clocked 4.4 ps after the top's at SS; run R12: setup -140.5 ps and hold -65.5 ps at SS, partition 194 ps late (miss) | `make flat-timing`, runs R13 and R12 |
 | Routed design rules, partition | clean | clean (router, rules and the DRC deck) | sign-off, run R13 |
 | Routed design rules, top | clean | clean (router, rules and the DRC deck on 120 of 600 windows) | sign-off, run R12 |
-| Slew, capacitance and fanout | within limits | partition: 7 pins over the slew limit at SS (worst 0.40 ns against 0.32); top: 27 pins at SS (worst 0.51 ns, the partition's clock gate output) | sign-off, runs R13 and R12 |
+| Slew, capacitance and fanout | within limits | partition, run R13: 7 pins over the slew limit at SS (worst 0.40 ns against 0.32); top, run R13: 7 pins at SS (worst 0.378 ns), 1 at TT; run R12: 27 at SS (miss, listed) | sign-off, runs R13 and R12 |
 | Static IR drop, partition share | 0.4% | 0.333% VDD, 0.333% VSS | sign-off, run R13 |
-| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.98%, VSS 2.56% (open, listed with a 'tool:' reason: sign-off lets the partition's current in at the middle of each of its supply straps); own stand-in `make ir-distributed`, which lets it in every 5.4 um: top 0.228% and 0.806%, summed with the partition 0.561% and 1.139% at peak, 0.701% and 1.424% at 1.25 times (pass) | sign-off and `make ir-distributed`, run R12 |
+| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.99%, VSS 2.56% (open, listed with a 'tool:' reason: sign-off lets the partition's current in at the middle of each of its supply straps); own stand-in `make ir-distributed`, which lets it in every 5.4 um: top 0.228% and 0.806%, summed with the partition 0.561% and 1.139% at peak, 0.701% and 1.424% at 1.25 times (pass) | sign-off and `make ir-distributed`, runs R13 and R12 |
 | Placed cells, both levels | about 50,000 | 117,332 with ties and buffers at placement (miss) | run R6, 48 tenants |
 | SLVT share | 28% of cells at most | 21.5% partition, 25.1% top, 24.6% together | `make check-slvt`, final databases of run R12 |
 | Mutants caught (sign-off bar 85% of 30) | 26 of 30 | top 24, partition 25 (misses, listed) | sign-off |
@@ -65,7 +67,8 @@ list (signoff/pending) with its figure.
 - ferret_upper, run R13: SIGNOFF OPEN, 24 checks passed; open: mutants,
   slack (setup -13.7 ps, output setup -21.8 ps at SS) and electrical (7 slew
   pins at SS, worst 0.40 ns).
-- ferret_drs, run R12's layout, second run: SIGNOFF OPEN, 23 checks passed;
+- ferret_drs, run R12's layout, second run (run R13's top has a partial run
+  only, see below): SIGNOFF OPEN, 23 checks passed;
   open: mutants, rtl, ir, slack (setup -44.0 ps in func and -23.0 ps in
   func_qoff at SS, hold -0.6 ps at FF), electrical (27 slew pins, worst
   0.51 ns) and levels (the partition's run is OPEN).
@@ -79,9 +82,13 @@ What is open, by class:
   setup and -65.5 ps of hold at SS in func. Run R13 places the gate beside
   the pin and clocks it from the tree net that brings the pin to the top's
   mean arrival less the partition's own insertion (210.6 ps for a target of
-  208.0 ps at the tree stage, against 346 ps before); its top was routing
-  when this commit was made, and has no sign-off run yet. The routed top
-  has no ECO: a full ECO routes every net again for about as long as the
+  208.0 ps at the tree stage, against 346 ps before). On run R13's final
+  layouts the partition's registers are clocked 4.4 ps after the top's at
+  SS, flat timing reads -10.6 ps of setup (24 endpoints, a path inside
+  `u_visit`) and +21.9 ps of hold at SS, and the pop loop's paths +45.7 ps
+  (P2) and -2.3 ps (P1). Run R13's top has only a partial sign-off run:
+  setup -10.6 ps at SS (23 endpoints), hold -1.7 ps at FF (1 endpoint),
+  7 slew pins at SS. The routed top has no ECO: a full ECO routes every net again for about as long as the
   first detailed route, and an ECO that keeps the routing, tried on a copy
   of the partition in run R12, reported 407,906 markers in its first
   routing iteration (cause not found).
@@ -112,12 +119,15 @@ What is open, by class:
   bar of 26, with the reason of each survivor on its pending row.
 - Size: 117,332 placed cells against about 50,000, at 48 tenants.
 - Pop loop (DR-10) in flat timing: P2 -105.7 ps at SS in run R12, with the
-  partition clocked 194 ps late.
+  partition clocked 194 ps late; in run R13 P2 reads +45.7 ps and P1
+  -2.3 ps.
 - `make signoff` has not been run as one command from a clean checkout. Run
   R12 ran its stages one by one from an empty build folder, and run R13
   reused run R12's synthesis and placement of the partition. The target now
   builds both levels side by side (`make signoff-build`) and needs about
-  five hours on 15 cores, most of it the top's detailed routing.
+  five hours on 15 cores, most of it the top's detailed routing. The own
+  checks (scan, four-state, domain-off, SLVT share, floorplan) last ran on
+  run R12's final databases, not on run R13's.
 
 The next work, in this order: `make signoff` from a clean checkout at the
 start of a session; the top's sign-off run on run R13's layout (or the
