@@ -257,3 +257,17 @@ and the one hold miss at FF is the top's cursor SRAM input of the partial
 sign-off run; the worst boundary path is P1 (``u_wrr/prefetch_select`` into
 a partition link bank) at -2.3 ps, and P2 reads +45.7 ps. The target fails, as it should while any session
 does.
+
+8 Own checks
+============
+
+The own checks ran on run R13's final databases of both levels
+(``SCAN_STAGE=final UPPER_GATE_STAGE=final TOP_GATE_STAGE=final``) and
+passed: check-scan (every chain shifts at its listed length, pm_q_on_req
+high through shift and capture), check-xprop (no control output unknown in
+400 cycles after a cold start), check-domain-off (clamps hold with VDD_Q
+off, upper queues served after two power-ups), check-slvt (20.8% partition,
+25.1% top, 24.5% together, 28% allowed) and check-floorplan (placement
+utilization 0.653 partition and 0.502 top, 18 chains at the top and 2 in
+the partition, 24 bumps). Their ``-bad`` twins were not run again; they
+failed as they should in run R12.

@@ -52,11 +52,11 @@ typical only.
 | Static IR drop, partition share | 0.4% | 0.333% VDD, 0.333% VSS | sign-off, run R13 |
 | Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.99%, VSS 2.56% (open, listed with a 'tool:' reason: sign-off lets the partition's current in at the middle of each of its supply straps); own stand-in `make ir-distributed`, which lets it in every 5.4 um: top 0.228% and 0.806%, summed with the partition 0.561% and 1.139% at peak, 0.701% and 1.424% at 1.25 times (pass) | sign-off and `make ir-distributed`, runs R13 and R12 |
 | Placed cells, both levels | about 50,000 | 117,332 with ties and buffers at placement (miss) | run R6, 48 tenants |
-| SLVT share | 28% of cells at most | 21.5% partition, 25.1% top, 24.6% together | `make check-slvt`, final databases of run R12 |
+| SLVT share | 28% of cells at most | 20.8% partition, 25.1% top, 24.5% together | `make check-slvt`, final databases of run R13 |
 | Mutants caught (sign-off bar 85% of 30) | 26 of 30 | top 24, partition 25 (misses, listed) | sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make ci` |
-| Scan shift through every chain | passes | passes on the final netlists (20 chains at the top, the partition's 2 among them; pm_q_on_req high through shift and capture) | `make check-scan`, run R12 |
-| Four-state and domain-off runs | nothing unknown after reset or past the clamps | both pass on the final netlists | `make check-xprop`, `make check-domain-off`, run R12 |
+| Scan shift through every chain | passes | passes on the final netlists (20 chains at the top, the partition's 2 among them; pm_q_on_req high through shift and capture) | `make check-scan`, run R13 |
+| Four-state and domain-off runs | nothing unknown after reset or past the clamps | both pass on the final netlists | `make check-xprop`, `make check-domain-off`, run R13 |
 
 ## Status
 
@@ -125,9 +125,7 @@ What is open, by class:
   R12 ran its stages one by one from an empty build folder, and run R13
   reused run R12's synthesis and placement of the partition. The target now
   builds both levels side by side (`make signoff-build`) and needs about
-  five hours on 15 cores, most of it the top's detailed routing. The own
-  checks (scan, four-state, domain-off, SLVT share, floorplan) last ran on
-  run R12's final databases, not on run R13's.
+  five hours on 15 cores, most of it the top's detailed routing.
 
 The next work, in this order: `make signoff` from a clean checkout at the
 start of a session; the top's sign-off run on run R13's layout (or the
