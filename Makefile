@@ -390,27 +390,39 @@ OWN_CHECKS = flat-timing ir-sum ir-distributed check-scan check-xprop check-doma
 UPPER_CORES ?= 6
 TOP_CORES   ?= 12
 
+# Sign-off flags of make signoff: each full run writes its figures to
+# runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
+
 # Both levels to GDS and their views from a clean checkout: the partition
 # through its tree, whose timing views let the top start; the partition to
-# its final stage and the top to its ECO stage side by side; then the
-# partition's final views, the top's final stage and every hand-off view.
+# its final stage (and, under make signoff, its sign-off run) beside the top
+# to its ECO stage; then the partition's final views, the top's final stage
+# and every hand-off view. UPPER_AFTER is what runs after the partition's
+# final stage on the partition's side.
+UPPER_AFTER ?= true
 .PHONY: signoff-build
 signoff-build:
 	$(MAKE) synth
 	$(MAKE) NUM_CORES=$(UPPER_CORES) UPPER_LIB_FROM=cts upper-abstract
 	@status=0; \
-	$(MAKE) NUM_CORES=$(UPPER_CORES) upper-final > $(BUILD)/upper_final.log 2>&1 & upper=$$!; \
+	{ $(MAKE) NUM_CORES=$(UPPER_CORES) upper-final && $(UPPER_AFTER); } > $(BUILD)/upper_final.log 2>&1 & upper=$$!; \
 	$(MAKE) NUM_CORES=$(TOP_CORES) UPPER_LIB_FROM=cts $(TOP_DIR)/eco.odb || status=1; \
-	wait $$upper || { status=1; echo "the partition stopped, see $(BUILD)/upper_final.log"; }; \
+	wait $$upper || { status=1; echo "the partition or its sign-off run stopped, see $(BUILD)/upper_final.log"; }; \
 	exit $$status
 	$(MAKE) NUM_CORES=$(TOP_CORES) handoff
 
+# The partition's sign-off run goes beside the top's detailed routing; its
+# verdict is kept in build/signoff_upper.status, since the top's levels check
+# reads the partition's report
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-build
+	rm -f $(BUILD)/signoff_upper.status
 	failed=""; \
-	signoff run signoff/ferret_upper.toml || failed="$$failed ferret_upper"; \
-	signoff run signoff/ferret_drs.toml || failed="$$failed ferret_drs"; \
+	$(MAKE) UPPER_AFTER='if signoff run -j $(UPPER_CORES) signoff/ferret_upper.toml $(SIGNOFF_FLAGS); then echo pass; else echo fail; fi > $(BUILD)/signoff_upper.status' \
+	    signoff-build || failed="$$failed signoff-build"; \
+	[ "$$(cat $(BUILD)/signoff_upper.status 2>/dev/null)" = pass ] || failed="$$failed ferret_upper"; \
+	signoff run signoff/ferret_drs.toml $(SIGNOFF_FLAGS) || failed="$$failed ferret_drs"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) SCAN_STAGE=final UPPER_GATE_STAGE=final TOP_GATE_STAGE=final $$check || failed="$$failed $$check"; \
 	done; \
