@@ -382,8 +382,9 @@ early: $(UPPER_DIR)/placed.odb $(TOP_DIR)/placed.odb
 # -----------------------------------------------------------------------------
 
 # Every level to GDS and its views, the sign-off command on the partition and
-# then the top, and the project's own checks. Each step runs even when one
-# before it failed, and the target fails at the end if any did.
+# then the top, and the project's own checks. A failed build stops it; after
+# the build each step runs even when one before it failed, and the target
+# fails at the end if any did.
 OWN_CHECKS = flat-timing ir-sum ir-distributed check-scan check-xprop check-domain-off check-slvt check-floorplan
 
 # Threads of each level when both run side by side
@@ -396,31 +397,37 @@ SIGNOFF_FLAGS ?= --record
 
 # Both levels to GDS and their views from a clean checkout: the partition
 # through its tree, whose timing views let the top start; the partition to
-# its final stage (and, under make signoff, its sign-off run) beside the top
-# to its ECO stage; then the partition's final views, the top's final stage
-# and every hand-off view. UPPER_AFTER is what runs after the partition's
-# final stage on the partition's side.
-UPPER_AFTER ?= true
+# its final stage (and, with SIGNOFF_BESIDE=1, its sign-off run) beside the
+# top to its ECO stage; then the partition's final views, the top's final
+# stage and every hand-off view.
 .PHONY: signoff-build
 signoff-build:
 	$(MAKE) synth
 	$(MAKE) NUM_CORES=$(UPPER_CORES) UPPER_LIB_FROM=cts upper-abstract
 	@status=0; \
-	{ $(MAKE) NUM_CORES=$(UPPER_CORES) upper-final && $(UPPER_AFTER); } > $(BUILD)/upper_final.log 2>&1 & upper=$$!; \
+	$(MAKE) NUM_CORES=$(UPPER_CORES) $(if $(SIGNOFF_BESIDE),upper-signoff,upper-final) > $(BUILD)/upper_final.log 2>&1 & upper=$$!; \
 	$(MAKE) NUM_CORES=$(TOP_CORES) UPPER_LIB_FROM=cts $(TOP_DIR)/eco.odb || status=1; \
-	wait $$upper || { status=1; echo "the partition or its sign-off run stopped, see $(BUILD)/upper_final.log"; }; \
+	wait $$upper || { status=1; echo "the partition stopped, see $(BUILD)/upper_final.log"; }; \
 	exit $$status
 	$(MAKE) NUM_CORES=$(TOP_CORES) handoff
 
-# The partition's sign-off run goes beside the top's detailed routing; its
-# verdict is kept in build/signoff_upper.status, since the top's levels check
-# reads the partition's report
+# The partition's sign-off run, whose verdict is kept for make signoff, since
+# the top's levels check reads the partition's report
+.PHONY: upper-signoff
+upper-signoff: upper-final
+	rm -f $(BUILD)/signoff_upper.status
+	if signoff run -j $(NUM_CORES) signoff/ferret_upper.toml $(SIGNOFF_FLAGS); then \
+	    echo pass > $(BUILD)/signoff_upper.status; \
+	else \
+	    echo fail > $(BUILD)/signoff_upper.status; \
+	fi
+
+# The partition's sign-off run goes beside the top's detailed routing
 .PHONY: signoff
 signoff:
 	rm -f $(BUILD)/signoff_upper.status
+	$(MAKE) SIGNOFF_BESIDE=1 signoff-build
 	failed=""; \
-	$(MAKE) UPPER_AFTER='if signoff run -j $(UPPER_CORES) signoff/ferret_upper.toml $(SIGNOFF_FLAGS); then echo pass; else echo fail; fi > $(BUILD)/signoff_upper.status' \
-	    signoff-build || failed="$$failed signoff-build"; \
 	[ "$$(cat $(BUILD)/signoff_upper.status 2>/dev/null)" = pass ] || failed="$$failed ferret_upper"; \
 	signoff run signoff/ferret_drs.toml $(SIGNOFF_FLAGS) || failed="$$failed ferret_drs"; \
 	for check in $(OWN_CHECKS); do \
