@@ -71,6 +71,7 @@
       "+test=power",
       "+test=resets",
       "+test=mbist",
+      "+test=mbist_fault +sram_fault=L6,90,17,1",
       "+test=hazards"
     ],
     "timescale": "1ns/1ps"

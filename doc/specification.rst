@@ -554,6 +554,8 @@ resets      a cold start at the shortest reset overlap, each reset alone in
             credits across a core reset, both resets during each sequence
             (DR-6, DR-8, DR-17)
 mbist       March C- on all twelve macros, then normal traffic
+mbist_fault March C- with one stuck cell in link bank L6, reported with the
+            upper half on and not reported with it off, then normal traffic
 hazards     new head equal to the tail, link writes in flight to upper queues,
             doorbells meeting visits, doorbells held off by one-bank visits
             (DR-1, DR-2, DR-5, DR-15)

@@ -99,6 +99,72 @@ package ferret_model;
   endfunction
 
   // =========================================================================
+  // Macro models: supply and injected faults
+  // =========================================================================
+  // The netlist carries no supply pins, so the regulator model keeps the
+  // state of VDD_Q here for the macro models of the partition. Instance
+  // paths are matched in parts, because flattened netlists prefix and rejoin
+  // the hierarchical names.
+
+  bit          vdd_q_modelled = 1'b0;
+  bit          vdd_q_up       = 1'b0;
+  int unsigned vdd_q_losses   = 0;
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The power intent puts the partition instance u_upper on VDD_Q
+  function automatic bit on_vdd_q(string path);
+    return contains(path, "u_upper.");
+  endfunction
+
+  // Bank of a macro instance, L0 to L7 or C0 to C3 (specification, section 4.1)
+  function automatic string bank_name(string path);
+    int upper;
+    upper = int'(on_vdd_q(path));
+    for (int index = 0; index < 4; index++) begin
+      if (contains(path, $sformatf("g_link[%0d].", index)))
+        return $sformatf("L%0d", 4 * upper + index);
+      if (index < 2 && contains(path, $sformatf("g_cursor[%0d].", index)))
+        return $sformatf("C%0d", 2 * upper + index);
+    end
+    return "";
+  endfunction
+
+  function automatic bit bank_on_vdd_q(string bank);
+    int index;
+    index = bank.substr(1, bank.len() - 1).atoi();
+    return (bank[0] == "L") ? index >= 4 : index >= 2;
+  endfunction
+
+  // +sram_fault=BANK,ROW,BIT,VALUE holds one cell of a bank stuck at VALUE
+  function automatic bit sram_fault(output string bank, output int row, output int bit_index,
+                                    output bit value);
+    string text;
+    byte   kind;
+    int    index;
+    int    stuck;
+    bank      = "";
+    row       = 0;
+    bit_index = 0;
+    value     = 1'b0;
+    if (!$value$plusargs("sram_fault=%s", text))
+      return 1'b0;
+    if ($sscanf(text, "%c%d,%d,%d,%d", kind, index, row, bit_index, stuck) != 5 ||
+        !(kind inside {"L", "C"})) begin
+      fail($sformatf("+sram_fault=%s is not BANK,ROW,BIT,VALUE", text));
+      return 1'b0;
+    end
+    bank  = $sformatf("%c%0d", kind, index);
+    value = stuck != 0;
+    return 1'b1;
+  endfunction
+
+  // =========================================================================
   // Records
   // =========================================================================
 

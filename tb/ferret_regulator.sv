@@ -33,6 +33,15 @@ module ferret_regulator (
     end
   end
 
+  // Rail state for the macro models of the partition: VDD_Q is up from the
+  // acknowledge rising until the request falls
+  always @(enable or pm_q_on_req or pm_q_on_ack) begin
+    if (ferret_model::vdd_q_up && !(pm_q_on_req && pm_q_on_ack))
+      ferret_model::vdd_q_losses++;
+    ferret_model::vdd_q_up       = pm_q_on_req && pm_q_on_ack;
+    ferret_model::vdd_q_modelled = enable;
+  end
+
   // The request may rise again only once the rail is off
   always @(posedge pm_q_on_req) begin
     if (enable && pm_q_on_ack)

@@ -1488,7 +1488,7 @@ module ferret_tb;
   int unsigned bist_first_start = 0;
   int          bist_cycles      = 0;
 
-  task automatic run_bist(string name);
+  task automatic run_bist(string name, bit fault_expected = 1'b0);
     int unsigned start;
     int unsigned accepts;
     int          limit;
@@ -1512,7 +1512,7 @@ module ferret_tb;
       end
     end
     duration = cycle - start;
-    $display("mbist: %s done after %0d cycles", name, duration);
+    $display("mbist: %s done after %0d cycles, mbist_fail %b", name, duration, mbist_fail);
 
     // Both levels run the same March C- over banks of one size from one
     // start, so a test takes as long as the first of the run, with or
@@ -1528,12 +1528,19 @@ module ferret_tb;
       fail($sformatf("memory BIST (%s) done after %0d cycles, the first test of the run after %0d",
                      name, duration, bist_cycles));
 
-    repeat (20) begin
-      tick();
+    // mbist_fail is valid from the cycle mbist_done rises
+    for (int k = 0; k <= 20; k++) begin
+      if (k > 0)
+        tick();
       if (!mbist_done)
         fail($sformatf("mbist_done fell with mbist_start high (%s)", name));
-      if (mbist_fail)
-        fail($sformatf("memory BIST (%s) reports a fault", name));
+      if (mbist_fail != fault_expected) begin
+        if (fault_expected)
+          fail($sformatf("memory BIST (%s) does not report the faulty cell", name));
+        else
+          fail($sformatf("memory BIST (%s) reports a fault", name));
+        break;
+      end
     end
     mbist_start = 1'b0;
     tick(6);
@@ -1653,6 +1660,41 @@ module ferret_tb;
       start_traffic(4, 8, 3000);
       wait_quiet(4000);
     end
+    model.final_check(1'b1, 0);
+  endtask
+
+  // =========================================================================
+  // mbist_fault: one stuck cell, injected in a macro model by +sram_fault
+  // =========================================================================
+
+  // The test covers every bank whose rail is on, so a fault in a bank of the
+  // upper half is reported only while the upper half is on. The faulty row
+  // must lie away from the queues of the closing traffic.
+  task automatic test_mbist_fault();
+    string bank;
+    int    row;
+    int    bit_index;
+    bit    value;
+    bit    upper;
+    watchdog_cycles = 20000;
+    if (!sram_fault(bank, row, bit_index, value)) begin
+      fail("test mbist_fault needs +sram_fault=BANK,ROW,BIT,VALUE");
+      return;
+    end
+    upper = bank_on_vdd_q(bank);
+    $display("mbist_fault: bank %s, row %0d, bit %0d stuck at %0d", bank, row, bit_index, value);
+    reset_both();
+    power_up();
+    run_bist("upper half on, faulty cell", 1'b1);
+
+    power_down();
+    run_bist("upper half off, faulty cell", !upper);
+
+    power_up();
+    run_bist("upper half on again, faulty cell", 1'b1);
+
+    start_traffic(8, 8, 5000);
+    wait_quiet(4000);
     model.final_check(1'b1, 0);
   endtask
 
@@ -1941,17 +1983,18 @@ module ferret_tb;
       seed = 1;
     $display("test %s", test_name);
     case (test_name)
-      "workload":   test_workload();
-      "visit_rate": test_visit_rate();
-      "latency":    test_latency();
-      "random":     test_random(seed);
-      "config":     test_config();
-      "boundary":   test_boundary();
-      "power":      test_power();
-      "resets":     test_resets();
-      "mbist":      test_mbist();
-      "hazards":    test_hazards();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "visit_rate":  test_visit_rate();
+      "latency":     test_latency();
+      "random":      test_random(seed);
+      "config":      test_config();
+      "boundary":    test_boundary();
+      "power":       test_power();
+      "resets":      test_resets();
+      "mbist":       test_mbist();
+      "mbist_fault": test_mbist_fault();
+      "hazards":     test_hazards();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -16,8 +16,41 @@ module fakeram7_256x34 (
   logic        read_valid;
   logic [7:0]  noise;
 
+  // Supply and injected fault
+  bit          switched;
+  int unsigned losses_seen;
+  bit          faulty;
+  int          fault_row;
+  int          fault_bit;
+  bit          fault_value;
+
+  initial begin
+    string path;
+    string bank;
+    path     = $sformatf("%m");
+    switched = ferret_model::on_vdd_q(path);
+    faulty   = ferret_model::sram_fault(bank, fault_row, fault_bit, fault_value) &&
+               bank == ferret_model::bank_name(path);
+    if (faulty && !(fault_row inside {[0:255]} && fault_bit inside {[0:33]}))
+      ferret_model::fail($sformatf("%m: no cell at row %0d, bit %0d", fault_row, fault_bit));
+  end
+
+  // Word as the cells hold it
+  function automatic logic [33:0] stored(input logic [7:0] row);
+    stored = memory[row];
+    if (faulty && int'(row) == fault_row)
+      stored[fault_bit] = fault_value;
+  endfunction
+
   // Write
+  // A macro on VDD_Q comes back from a loss of the rail with random
+  // contents, which the model applies at its first clock edge after it.
   always_ff @(posedge clk) begin
+    if (switched && losses_seen != ferret_model::vdd_q_losses) begin
+      losses_seen <= ferret_model::vdd_q_losses;
+      for (int row = 0; row < 256; row++)
+        memory[row] <= 34'({$urandom, $urandom});
+    end
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end
@@ -28,7 +61,19 @@ module fakeram7_256x34 (
     read_valid <= ce_in && !we_in;
     noise      <= noise + 8'd1;
     if (ce_in && !we_in) begin
-      read_word <= memory[addr_in];
+      read_word <= stored(addr_in);
+    end
+  end
+
+  // Clock with the rail down, reported once
+  // The partition clock stops before the power request falls and starts
+  // only once the rail is reported on (interface datasheet, section 7.2).
+  bit clocked_down;
+
+  always_ff @(posedge clk) begin
+    if (switched && ferret_model::vdd_q_modelled && !ferret_model::vdd_q_up && !clocked_down) begin
+      ferret_model::fail($sformatf("%m clocked with VDD_Q down"));
+      clocked_down <= 1'b1;
     end
   end
 
