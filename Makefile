@@ -150,8 +150,12 @@ $(1)/routed.odb: $(1)/grouted.odb $(call sigs,flow/scripts/detail_route.tcl)
 $(1)/eco.odb: $(1)/routed.odb $(call sigs,flow/scripts/eco.tcl $(3))
 	$$(if $$(or $$(ECO_SKIP),$$(ECO_SKIP_$(notdir $(1)))),cp $$< $$@,$$(call run_stage,$(1),$(2),flow/scripts/eco.tcl,eco))
 
+$(1)/swap.odb: $(1)/eco.odb $(call sigs,flow/scripts/swap.tcl $(3))
+	$$(call run_stage,$(1),$(2),flow/scripts/swap.tcl,swap)
+	$$(call run_stage,$(1),$(2) SWAP_APPLY=1,flow/scripts/swap.tcl,swap_apply)
+
 $(1)/final.odb $(1)/final.v $(1)/final.def $(1)/final.SS.spef $(1)/final.TT.spef $(1)/final.FF.spef &: \
-        $(1)/eco.odb $(call sigs,flow/scripts/final.tcl)
+        $(1)/swap.odb $(call sigs,flow/scripts/final.tcl)
 	$$(call run_stage,$(1),$(2),flow/scripts/final.tcl,final)
 
 $(1)/reports/timing_final_func.rpt: $(1)/final.odb $(call sigs,flow/scripts/timing.tcl)

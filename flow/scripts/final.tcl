@@ -4,8 +4,8 @@
 
 source flow/scripts/setup.tcl
 
-# FINAL_FROM=routed takes the routed database where no ECO was run
-set source [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
+# FINAL_FROM names another stage's database than the Vt swaps'
+set source [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "swap"}]
 read_db $level_dir/$source.odb
 read_views SS
 

@@ -1,0 +1,192 @@
+# =============================================================================
+# swap.tcl  Vt swaps on the routed database
+# =============================================================================
+
+source flow/scripts/setup.tcl
+
+read_db $level_dir/eco.odb
+
+# Extraction drops the router's patches from the database, so the swaps are
+# chosen in one session and applied to the routed database in a second
+set swap_list $level_dir/swap_list.txt
+if {[info exists ::env(SWAP_APPLY)]} {
+    set handle [open $swap_list]
+    set count 0
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] != 2} continue
+        lassign $line name master
+        [[block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        incr count
+    }
+    close $handle
+    puts "Vt swaps applied: $count"
+    save_stage swap
+    exit
+}
+
+read_views SS FF
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_parasitics
+
+# Extracted parasitics, the same for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/swap.spef
+read_spef -corner SS $level_dir/swap.spef
+read_spef -corner FF $level_dir/swap.spef
+
+puts "routed, before Vt swaps"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# -----------------------------------------------------------------------------
+# Procedures
+# -----------------------------------------------------------------------------
+
+# The Vt flavours of a cell share its footprint and pin shapes, so a swap
+# keeps every wire and needs no routing
+proc flavour_of {master} {
+    if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+        return [list $base $vt]
+    }
+    return {}
+}
+
+proc usable {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} { return 0 }
+    }
+    return [expr {[llength [get_lib_cells -quiet */$name]] > 0}]
+}
+
+proc swap {inst master} {
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+}
+
+proc path_insts {path} {
+    set insts {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set inst [get_cells -quiet -of_objects $pin]
+        if {$inst ne "" && [lsearch -exact $insts $inst] < 0} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+
+proc setup_slack {} { sta::worst_slack_cmd max }
+proc hold_slack {}  { sta::worst_slack_cmd min }
+proc setup_tns {}   { sta::total_negative_slack_cmd max }
+
+array set routed_master {}
+foreach inst [[block] getInsts] {
+    set routed_master([$inst getName]) [[$inst getMaster] getName]
+}
+
+# SLVT cells stay under the specification's 28% share with a point to spare
+set cell_count 0
+set slvt_count 0
+foreach inst [[block] getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} continue
+    incr cell_count
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt_count }
+}
+set slvt_room [expr {int(0.27 * $cell_count) - $slvt_count}]
+puts "cells $cell_count, SLVT $slvt_count, room for [expr {max($slvt_room, 0)}] more"
+
+# -----------------------------------------------------------------------------
+# Setup
+# -----------------------------------------------------------------------------
+
+# Each round takes the worst path and keeps the one swap to a faster flavour
+# that gains most, so long as hold stays above its margin. The path's points
+# are read before the slack queries, which free the path.
+set setup_target 5e-12
+set hold_target  3e-12
+set hold_floor [expr {min([hold_slack], $hold_target)}]
+set swaps 0
+for {set round 0} {$round < 300 && [setup_slack] < $setup_target} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set insts [path_insts $path]
+    set base_wns [setup_slack]
+    set base_tns [setup_tns]
+    set best {}
+    set best_gain 0
+    foreach inst $insts {
+        set master [get_property $inst ref_name]
+        set flavour [flavour_of $master]
+        if {$flavour eq ""} continue
+        lassign $flavour base vt
+        set next [dict get {R L L SL SL {}} $vt]
+        if {$next eq "" || ![usable $base$next] || ($next eq "SL" && $slvt_room <= 0)} continue
+        swap $inst $base$next
+        set gain [expr {[setup_slack] - $base_wns + 1e-3 * ([setup_tns] - $base_tns)}]
+        if {[hold_slack] >= $hold_floor && $gain > $best_gain} {
+            set best [list $inst $base$next]
+            set best_gain $gain
+        }
+        swap $inst $master
+    }
+    if {$best eq ""} break
+    swap {*}$best
+    if {[string match *_SL [lindex $best 1]]} { incr slvt_room -1 }
+    incr swaps
+    puts "setup swap [get_full_name [lindex $best 0]] to [lindex $best 1], worst setup [format %.1f [expr {[setup_slack] * 1e12}]] ps"
+}
+puts "setup swaps: $swaps"
+
+# -----------------------------------------------------------------------------
+# Hold
+# -----------------------------------------------------------------------------
+
+# A slower flavour on the worst hold path, so long as setup gets no worse
+set setup_floor [expr {min([setup_slack], $setup_target)}]
+set swaps 0
+for {set round 0} {$round < 100 && [hold_slack] < $hold_target} {incr round} {
+    set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+    set insts [path_insts $path]
+    set base_hold [hold_slack]
+    set base_tns [setup_tns]
+    set best {}
+    set best_gain 0
+    foreach inst $insts {
+        set master [get_property $inst ref_name]
+        set flavour [flavour_of $master]
+        if {$flavour eq ""} continue
+        lassign $flavour base vt
+        set next [dict get {SL L L R R {}} $vt]
+        if {$next eq "" || ![usable $base$next]} continue
+        swap $inst $base$next
+        set gain [expr {[hold_slack] - $base_hold}]
+        if {[setup_slack] >= $setup_floor && [setup_tns] >= $base_tns && $gain > $best_gain} {
+            set best [list $inst $base$next]
+            set best_gain $gain
+        }
+        swap $inst $master
+    }
+    if {$best eq ""} break
+    swap {*}$best
+    incr swaps
+    puts "hold swap [get_full_name [lindex $best 0]] to [lindex $best 1], worst hold [format %.1f [expr {[hold_slack] * 1e12}]] ps"
+}
+puts "hold swaps: $swaps"
+
+puts "after Vt swaps"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set handle [open $swap_list w]
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[info exists routed_master($name)] && $routed_master($name) ne $master} {
+        puts $handle [list $name $master]
+    }
+}
+close $handle

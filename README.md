@@ -181,8 +181,11 @@ checks on their bad inputs (chains and bumps, SLVT share, IR sum), and
 | `make bumps`, `make power-sources` | the bump plan and the sign-off supply points from the top's grid |
 | `make early` | `signoff run --early` on both placed levels |
 
-Stages after placement are scan, cts, global_route, detail_route, eco and
-final, each saving its database under build/flow/LEVEL. A stage runs again
+Stages after placement are scan, cts, global_route, detail_route, eco, swap
+and final, each saving its database under build/flow/LEVEL. The swap stage
+trades cells on the worst setup paths for a faster Vt flavour, and on the
+worst hold paths for a slower one, on the routed database's extracted
+parasitics; the flavours share footprint and pins, so no wire changes. A stage runs again
 when the content of its scripts or constraints changes (content signatures
 in build/flow/sig). Results go to build/, which is meant to be a link to a
 folder under /var/cache and is never committed. Detailed routing repeats
