@@ -19,86 +19,73 @@ The picture shows the routed top level `ferret_drs` of run R13 (made by
 scripts/layout_picture.py from its final DEF, with the partition drawn from
 its LEF): the always-on logic on the west, the link and cursor macro columns
 in the middle, and the partition `ferret_upper` on the east under the top's
-M7 to M9 grid. The routed partition of run R13 is in
-runs/ferret_upper_routed.png.
+M7 to M9 grid. The routed partition is in runs/ferret_upper_routed.png.
+Runs R14 and R15 have the same wires: run R14 repeated run R13's layouts
+exactly, and run R15's Vt swaps change no wire.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. They come from run R13 (runs/r13_clock_gate.rst): the RTL of
-commit 51f1006 and the flow of commit 1ef2c3e, the partition rebuilt from
-its tree stage and signed off by a full `signoff run` (configuration of
-commit 1c144d4), and the top rebuilt from its floorplan, routed without an
-ECO, and judged by a partial `signoff run --only slack,electrical,power,ir`.
-The top's last full `signoff run` is run R12's (runs/r12_rebuild.rst; its
-layout built with the flow of commit 0670c09, configuration of commit
-1f90529); its figures stand beside run R13's where the table gives both.
-Every slack through a macro is an estimate, because the SRAM views are
-typical only.
+figures. They come from run R15 (runs/r15_vt_swaps.rst): run R13's routed
+databases of both levels (RTL of commit 51f1006, flow of commit 1ef2c3e)
+taken through the swap stage and the final stage of commit 6609b45 and
+signed off by a full `signoff run --record` at each level (configuration of
+the commit that lands this README). Run R14 (runs/r14_clean_build.rst) is
+`make signoff` from a clean checkout of commit 307a50f, without the swap
+stage; its layouts equal run R13's. Every slack through a macro is an
+estimate, because the SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Requests per cycle (8 or more active queues) | 1.0 | 1.0 | bench workload run |
 | Cycles between visit starts | 2.0 at most | 2.0 | bench visit_rate run |
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
-| Setup, partition, every mode and corner | no negative slack | -13.7 ps at SS in func (5 endpoints), output setup -21.8 ps (2 endpoints) (miss, listed); TT and FF met | sign-off, run R13 |
-| Hold, partition, every mode and corner | no negative slack | +10.2 ps | sign-off, run R13 |
-| Setup, top, every mode and corner | no negative slack | run R13 (partial sign-off run): -10.6 ps at SS in func and func_qoff (23 endpoints, 0.144 ns in all), inside `u_visit`; run R12 (full run): -44.0 ps in func (102 endpoints) and -23.0 ps in func_qoff (miss, listed); shift met | sign-off, runs R13 and R12 |
-| Hold, top, every mode and corner | no negative slack | run R13: -1.7 ps at FF (1 endpoint, a cursor SRAM input); run R12: -0.6 ps at FF (2 endpoints) (miss, listed) | sign-off, runs R13 and R12 |
-| Setup and hold, flat across both levels | no negative slack | run R13: setup -10.6 ps at SS in func (24 endpoints, the same path inside `u_visit`), hold +21.9 ps at SS, +11.9 ps at TT and -1.7 ps at FF (1 endpoint, the top's cursor SRAM input), setup +222.0 ps at TT and +258.3 ps at FF; the partition's registers are clocked 4.4 ps after the top's at SS; run R12: setup -140.5 ps and hold -65.5 ps at SS, partition 194 ps late (miss) | `make flat-timing`, runs R13 and R12 |
-| Routed design rules, partition | clean | clean (router, rules and the DRC deck) | sign-off, run R13 |
-| Routed design rules, top | clean | clean (router, rules and the DRC deck on 120 of 600 windows) | sign-off, run R12 |
-| Slew, capacitance and fanout | within limits | partition, run R13: 7 pins over the slew limit at SS (worst 0.40 ns against 0.32); top, run R13: 7 pins at SS (worst 0.378 ns), 1 at TT; run R12: 27 at SS (miss, listed) | sign-off, runs R13 and R12 |
-| Static IR drop, partition share | 0.4% | 0.333% VDD, 0.333% VSS | sign-off, run R13 |
-| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.99%, VSS 2.56% (open, listed with a 'tool:' reason: sign-off lets the partition's current in at the middle of each of its supply straps); own stand-in `make ir-distributed`, which lets it in every 5.4 um: top 0.228% and 0.806%, summed with the partition 0.561% and 1.139% at peak, 0.701% and 1.424% at 1.25 times (pass) | sign-off and `make ir-distributed`, runs R13 and R12 |
+| Setup, partition, every mode and corner | no negative slack | +5.5 ps at SS (output setup met) | sign-off, run R15 |
+| Hold, partition, every mode and corner | no negative slack | +10.2 ps | sign-off, run R15 |
+| Setup, top, every mode and corner | no negative slack | +8.5 ps at SS in func, +8.8 ps in func_qoff, +552.7 ps in shift; TT and FF met; run R14, without the swap stage: -10.6 ps at SS (23 endpoints) | sign-off, run R15 |
+| Hold, top, every mode and corner | no negative slack | +2.3 ps (shift at FF), +3.4 ps in func at FF; run R14: -1.7 ps at FF (1 endpoint) | sign-off, run R15 |
+| Setup and hold, flat across both levels | no negative slack | FLAT_ROW | `make flat-timing`, run R15 |
+| Routed design rules, partition | clean | clean (router, rules and the DRC deck) | sign-off, run R15 |
+| Routed design rules, top | clean | clean (router, rules and the DRC deck on 120 of 600 windows) | sign-off, run R15 |
+| Slew, capacitance and fanout | within limits | partition: 7 pins over the slew limit at SS (worst 0.40 ns against 0.32), 4 at TT and FF; top: 7 pins at SS (worst 0.378 ns), 1 at TT (miss, listed) | sign-off, run R15 |
+| Static IR drop, partition share | 0.4% | 0.333% VDD, 0.333% VSS | sign-off, run R15 |
+| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.99%, VSS 2.56% (open, listed with a 'tool:' reason: sign-off lets the partition's current in at the middle of each of its supply straps); own stand-in `make ir-distributed`, which lets it in every 5.4 um: top 0.228% and 0.806%, summed with the partition 0.561% and 1.139% at peak, 0.701% and 1.424% at 1.25 times (pass) | sign-off run R15, `make ir-distributed` on runs R13 and R14 |
 | Placed cells, both levels | about 50,000 | 117,332 with ties and buffers at placement (miss) | run R6, 48 tenants |
-| SLVT share | 28% of cells at most | 20.8% partition, 25.1% top, 24.5% together | `make check-slvt`, final databases of run R13 |
-| Mutants caught (sign-off bar 85% of 30) | 26 of 30 | top 24, partition 25 (misses, listed) | sign-off |
+| SLVT share | 28% of cells at most | 20.8% partition, 25.1% top, 24.5% together | `make check-slvt`, final databases of run R15 |
+| Mutants caught (sign-off bar 85% of 30) | 26 of 30 | partition 26; top 25 (miss, listed) | sign-off, run R15 (bench of commit 55493d0) |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make ci` |
-| Scan shift through every chain | passes | passes on the final netlists (20 chains at the top, the partition's 2 among them; pm_q_on_req high through shift and capture) | `make check-scan`, run R13 |
-| Four-state and domain-off runs | nothing unknown after reset or past the clamps | both pass on the final netlists | `make check-xprop`, `make check-domain-off`, run R13 |
+| Scan shift through every chain | passes | passes on the final netlists (20 chains at the top, the partition's 2 among them; pm_q_on_req high through shift and capture) | `make check-scan`, run R14 |
+| Four-state and domain-off runs | nothing unknown after reset or past the clamps | both pass on the final netlists | `make check-xprop`, `make check-domain-off`, run R14 |
 
 ## Status
 
 The design is not signed off. Both levels have a recorded full
-`signoff run` whose verdict is SIGNOFF OPEN: every miss is on the pending
-list (signoff/pending) with its figure.
+`signoff run` of run R15 whose verdict is SIGNOFF OPEN, with every miss on
+the pending list (signoff/pending) with its figure.
 
-- ferret_upper, run R13: SIGNOFF OPEN, 24 checks passed; open: mutants,
-  slack (setup -13.7 ps, output setup -21.8 ps at SS) and electrical (7 slew
-  pins at SS, worst 0.40 ns).
-- ferret_drs, run R12's layout, second run (run R13's top has a partial run
-  only, see below): SIGNOFF OPEN, 23 checks passed;
-  open: mutants, rtl, ir, slack (setup -44.0 ps in func and -23.0 ps in
-  func_qoff at SS, hold -0.6 ps at FF), electrical (27 slew pins, worst
-  0.51 ns) and levels (the partition's run is OPEN).
+- ferret_upper, run R15: SIGNOFF OPEN, 26 checks passed; open: electrical
+  (7 slew pins at SS, worst 0.40 ns).
+- ferret_drs, run R15: SIGNOFF FAIL, 25 checks passed; open: mutants, rtl
+  and electrical (7 slew pins at SS, worst 0.378 ns); failed: levels,
+  because the run named the scratch build folder by an absolute path and so
+  did not find the partition's run (runs/r15_vt_swaps.rst, section 4). For
+  the same reason its power (58.8 mW) and ir (pass) figures leave the
+  partition out and are not valid. Slack passes in every mode and corner.
+- ferret_drs, run R14 (`make signoff` from a clean checkout, before the
+  swap stage): SIGNOFF OPEN, 22 checks passed; open: mutants, rtl, ir,
+  slack (setup -10.6 ps at SS, hold -1.7 ps at FF), electrical and levels.
+  runs/signoff.csv holds run R14's top record and run R15's partition
+  record.
 
 What is open, by class:
 
-- Timing at the top. In run R12 the partition's clock gate stood 117 um from
-  the partition's clock pin and drove it at up to 0.51 ns of slew, so the
-  partition's registers were clocked about 194 ps after the top's
-  (`make clock-report`); flat timing across both netlists read -140.5 ps of
-  setup and -65.5 ps of hold at SS in func. Run R13 places the gate beside
-  the pin and clocks it from the tree net that brings the pin to the top's
-  mean arrival less the partition's own insertion (210.6 ps for a target of
-  208.0 ps at the tree stage, against 346 ps before). On run R13's final
-  layouts the partition's registers are clocked 4.4 ps after the top's at
-  SS, flat timing reads -10.6 ps of setup (24 endpoints, a path inside
-  `u_visit`) and +21.9 ps of hold at SS, and the pop loop's paths +45.7 ps
-  (P2) and -2.3 ps (P1). Run R13's top has only a partial sign-off run:
-  setup -10.6 ps at SS (23 endpoints), hold -1.7 ps at FF (1 endpoint),
-  7 slew pins at SS. The routed top has no ECO: a full ECO routes every net again for about as long as the
-  first detailed route, and an ECO that keeps the routing, tried on a copy
-  of the partition in run R12, reported 407,906 markers in its first
-  routing iteration (cause not found).
-- Timing and slew in the partition: the ECO meets setup with a 25 ps margin
-  and then routes every net again, which moves the worst paths by up to
-  30 ps. At global route, legalisation and the new routes took the
-  partition from +20.3 ps after repair to -57.4 ps (trial) and -80.3 ps
-  (run R13); a second incremental round stopped with a segmentation fault
-  in `global_route -start_incremental`.
-- IR at the top. Sign-off reads VDD_Q 2.98% and VSS 2.56% against the top's
+- Electrical. Seven pins at each level are over the 0.32 ns slew limit at
+  SS. In the partition two input buffers (input271, a BUFx3, and input252)
+  drive long nets into link bank L2 at up to 0.40 ns; at the top the worst
+  are place19333/Y (0.378 ns) and the test enable input of the partition's
+  clock gate (0.369 ns). Mending them needs new or larger buffers and so
+  new routes; the ECO that routes every net again moves them.
+- IR at the top. Sign-off reads VDD_Q 2.99% and VSS 2.56% against the top's
   2% share. Its ir check lets a hardened block's current in at one node of
   each supply pin, the middle of each of the partition's seven 182 um M7
   straps, so the whole current runs along up to 5.5 um of 0.544 um strap;
@@ -109,28 +96,27 @@ What is open, by class:
   summed with the partition at peak power, 0.701% and 1.424% at 1.25 times
   (pass; 2.4% and 3% allowed). `make ir-sum` on sign-off's figures still
   fails (3.32% and 2.89% at peak).
-- The rtl check at the top leaves 3,557 of 7,402 RTL registers without a
-  partner although the same names stand in the final netlist (the tenant
-  lists' head, next, tail and shadow arrays, which have no reset, and the
-  link banks' head pointers), and finds 4,786 next states different; equiv
-  and gatesim pass on the same netlist, and the partition's rtl check proves
-  the same link bank module. The cause is not established.
-- Mutants: 24 of 30 at the top and 25 of 30 in the partition, against the
-  bar of 26, with the reason of each survivor on its pending row.
+- The rtl check at the top. The top's synthesis packed the tenant lists'
+  arrays and three of the visit unit's into wide memory words, whose
+  flip-flops took names that the RTL gives to other entries, so the check
+  paired the wrong registers. Commit 0e7b3cb maps those arrays one entry to
+  a word before synthesis; on a trial synthesis the check passes. The
+  layouts of runs R13 to R15 predate it, so the row stays until the top is
+  built again.
+- Mutants: 25 of 30 at the top against the bar of 26, with the reason of
+  each survivor on its pending row; the partition catches 26 since the SRAM
+  models fail on a clock edge while VDD_Q is down and the mbist_fault run
+  holds one cell stuck.
 - Size: 117,332 placed cells against about 50,000, at 48 tenants.
-- Pop loop (DR-10) in flat timing: P2 -105.7 ps at SS in run R12, with the
-  partition clocked 194 ps late; in run R13 P2 reads +45.7 ps and P1
-  -2.3 ps.
-- `make signoff` has not been run as one command from a clean checkout. Run
-  R12 ran its stages one by one from an empty build folder, and run R13
-  reused run R12's synthesis and placement of the partition. The target now
-  builds both levels side by side (`make signoff-build`) and needs about
-  five hours on 15 cores, most of it the top's detailed routing.
+- Pop loop (DR-10) in flat timing: POP_LOOP
+- `make signoff` from a clean checkout (run R14, commit 307a50f) built both
+  levels in 2 h 58 min and ran both sign-off runs and the own checks; the
+  swap stage and the top's new synthesis came after it, so the next
+  `make signoff` builds the top afresh from synthesis.
 
-The next work, in this order: `make signoff` from a clean checkout at the
-start of a session; the top's sign-off run on run R13's layout (or the
-clean build's) with flat timing and the clock report, to see the partition's
-clock arrive with the top's; an ECO that keeps the routing; the mutant bar.
+The next work, in this order: `make signoff` from a clean checkout with the
+swap stage and the top's new synthesis; the slew misses, by a repair of the
+routed nets that keeps the rest of the routing; the last mutant at the top.
 
 ## RTL freeze
 
