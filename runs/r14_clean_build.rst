@@ -54,3 +54,36 @@ The partition's full run read SIGNOFF OPEN with 23 checks passed; open:
 mutants (25 of 30 with the bench of that commit), slack (setup -13.7 ps and
 output setup -21.8 ps at SS) and electrical (7 slew pins at SS, worst
 0.40 ns), as in run R13.
+
+The top's full run read SIGNOFF OPEN with 22 checks passed; open: mutants
+(24 of 30 with the bench of that commit), rtl, ir (VDD_Q 2.99%, VSS 2.56%),
+slack (setup -10.6 ps at SS in func and func_qoff, hold -1.7 ps at FF),
+electrical (7 slew pins at SS, 1 at TT) and levels (the partition's run is
+OPEN). Its figures equal run R13's partial run, and it is the top's
+recorded run in runs/signoff.csv. The top's run took 62 minutes.
+
+4 Own checks
+============
+
+The target then ran the own checks on the final databases and the two
+sign-off runs, and ended with ``failed: flat-timing ir-sum``:
+
+==================  ======  ===================================================
+Check               Result  Figure
+==================  ======  ===================================================
+flat-timing         fail    setup -10.6 ps at SS in func (24 endpoints),
+                            hold -1.7 ps at FF (1 endpoint); the partition's
+                            registers clocked 4.4 ps after the top's at SS
+ir-sum              fail    on sign-off's figures (3.32% and 2.89% at peak)
+ir-distributed      pass    sums within 2.4% at peak and 3% at 1.25 times
+check-scan          pass    every chain shifts at its listed length
+check-xprop         pass    no control output unknown in 400 cycles
+check-domain-off    pass    clamps hold with VDD_Q off, upper queues served
+                            after two power-ups
+check-slvt          pass    20.8% partition, 25.1% top, 24.5% together
+check-floorplan     pass
+==================  ======  ===================================================
+
+The two failures are the timing misses above and the sign-off ir figures
+that stand in a 'tool:' row. The -bad twins of the own checks were not run
+in this target; ``make ci`` runs three of them.

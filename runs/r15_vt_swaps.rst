@@ -95,7 +95,34 @@ TNS, SS (ns)                   -0.144       0.000
 Hold, SS and FF (ps)           -1.7         +3.4
 =============================  ===========  ===========
 
-The top's full ``signoff run --record`` on these databases, TOP_RESULT
+The top's full ``signoff run --record`` on these databases read SIGNOFF
+FAIL with 25 checks passed: slack passed in every mode and corner; open:
+mutants (25 of 30), rtl and electrical (7 slew pins at SS, worst 0.378 ns,
+and 1 at TT, as in run R13); failed: levels (see section 4).
+
+=============================  ====================  ====================
+Top sign-off                   Run R14 (no swaps)    Run R15
+=============================  ====================  ====================
+Setup, SS, func (ps)           -10.6 (23 endpoints)  +8.5
+Setup, SS, func_qoff (ps)      -10.6                 +8.8
+Hold, FF, func (ps)            -1.7 (1 endpoint)     +3.4
+Hold, FF, shift (ps)           -1.7                  +2.3
+Slew pins over 0.32 ns, SS     7                     7
+Cell area (um2)                11,742.4              11,742.4
+=============================  ====================  ====================
+
+A partial run of the top (``--only power,ir,levels``) after a second run of
+the partition with the folder named inside the project read 90.0 mW with
+the partition's 31.19 mW, VDD_Q 2.99% and VSS 2.56% in the ir check (the
+'tool:' row, as in run R14), and levels open on the partition's OPEN
+verdict.
+
+Flat timing (``make flat-timing`` on run R15's two sign-off runs) passes
+in every mode and corner: setup +6.3 ps at SS in func, on the pop loop's
+P1 path from ``u_wrr/prefetch_select[26]`` into link bank L0's match
+register (run R14: -10.6 ps inside ``u_visit``, P1 -2.3 ps), P2 +45.7 ps,
+hold +21.9 ps at SS, +3.4 ps at FF in func and +2.3 ps at FF in shift. The
+SLVT share stays at 20.8% in the partition and 25.1% at the top.
 
 4 What went wrong or was not run
 ================================
@@ -107,9 +134,10 @@ The top's full ``signoff run --record`` on these databases, TOP_RESULT
   partition at 0 mW, its ir check let no partition current into VDD_Q and
   VSS and passed, and its levels check found no run of the partition. Those
   three figures of the top are not valid, and the top's record of run R15
-  was not kept in runs/signoff.csv, which holds run R14's top record. A run
-  with the folder named inside the project (``-D flow=build/...``) avoids
-  this.
-- Flat timing, the clock report and the own checks on four-state, scan
-  and domain-off ran on run R14's final databases, not run R15's; the Vt
-  swaps change no connection.
+  was not kept in runs/signoff.csv, which holds run R14's top record. With
+  the folder named inside the project (``-D flow=build/...``) the partial
+  run above found the partition's run; the top's full run was not made
+  again.
+- The clock report and the own checks on four-state, scan and domain-off
+  ran on run R14's final databases, not run R15's; the Vt swaps change no
+  connection. Flat timing and the SLVT share ran on run R15's.

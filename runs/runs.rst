@@ -55,6 +55,10 @@ R13   51f1006  partition  final    -21.8       --           +10.2        0      
 R13   51f1006  top        cts      +8.3        0            +7.3         --         --        48    --
 R13   51f1006  top        grouted  -28.7       -0.591       +6.1         0          --        48    --
 R13   51f1006  top        final    -10.6       -0.144       -1.7         0          0         48    --
+R14   51f1006  partition  final    -21.8       --           +10.2        0          0         48    1,534
+R14   51f1006  top        final    -10.6       -0.144       -1.7         0          0         48    11,742
+R15   51f1006  partition  final    +5.5        0            +10.2        0          0         48    1,534
+R15   51f1006  top        final    +8.5        0            +2.3         0          0         48    11,742
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -92,3 +96,10 @@ partition's final row is its full sign-off run (worst of setup -13.7 ps and
 output setup -21.8 ps; TNS not summed). The top's final row comes from a
 partial sign-off run (slack, electrical, power and ir only), with hold the
 worst over func, func_qoff and shift at FF.
+
+Run R14 is ``make signoff`` in a fresh clone of commit 307a50f (RTL of
+commit 51f1006): both levels from synthesis, the partition's and the top's
+full sign-off runs and the own checks. It gave run R13's figures exactly.
+Run R15 took run R13's routed databases through the swap stage of commit
+6609b45; its rows are those of each level's full sign-off run (the top's
+power, ir and levels figures of that run are not valid, see its record).

@@ -44,7 +44,7 @@ estimate, because the SRAM views are typical only.
 | Hold, partition, every mode and corner | no negative slack | +10.2 ps | sign-off, run R15 |
 | Setup, top, every mode and corner | no negative slack | +8.5 ps at SS in func, +8.8 ps in func_qoff, +552.7 ps in shift; TT and FF met; run R14, without the swap stage: -10.6 ps at SS (23 endpoints) | sign-off, run R15 |
 | Hold, top, every mode and corner | no negative slack | +2.3 ps (shift at FF), +3.4 ps in func at FF; run R14: -1.7 ps at FF (1 endpoint) | sign-off, run R15 |
-| Setup and hold, flat across both levels | no negative slack | FLAT_ROW | `make flat-timing`, run R15 |
+| Setup and hold, flat across both levels | no negative slack | setup +6.3 ps at SS in func (the pop loop's P1 path into the partition), hold +21.9 ps at SS, +3.4 ps at FF in func and +2.3 ps at FF in shift; every mode and corner passes; run R14: setup -10.6 ps at SS and hold -1.7 ps at FF (miss) | `make flat-timing`, runs R15 and R14 |
 | Routed design rules, partition | clean | clean (router, rules and the DRC deck) | sign-off, run R15 |
 | Routed design rules, top | clean | clean (router, rules and the DRC deck on 120 of 600 windows) | sign-off, run R15 |
 | Slew, capacitance and fanout | within limits | partition: 7 pins over the slew limit at SS (worst 0.40 ns against 0.32), 4 at TT and FF; top: 7 pins at SS (worst 0.378 ns), 1 at TT (miss, listed) | sign-off, run R15 |
@@ -59,9 +59,11 @@ estimate, because the SRAM views are typical only.
 
 ## Status
 
-The design is not signed off. Both levels have a recorded full
-`signoff run` of run R15 whose verdict is SIGNOFF OPEN, with every miss on
-the pending list (signoff/pending) with its figure.
+The design is not signed off. The partition's recorded full `signoff run`
+is run R15's and the top's is run R14's, both SIGNOFF OPEN with every miss
+on the pending list (signoff/pending) with its figure. Run R15's full run
+of the top reads SIGNOFF FAIL on its levels check alone, for the reason
+given below; its slack passes in every mode and corner.
 
 - ferret_upper, run R15: SIGNOFF OPEN, 26 checks passed; open: electrical
   (7 slew pins at SS, worst 0.40 ns).
@@ -108,7 +110,6 @@ What is open, by class:
   models fail on a clock edge while VDD_Q is down and the mbist_fault run
   holds one cell stuck.
 - Size: 117,332 placed cells against about 50,000, at 48 tenants.
-- Pop loop (DR-10) in flat timing: POP_LOOP
 - `make signoff` from a clean checkout (run R14, commit 307a50f) built both
   levels in 2 h 58 min and ran both sign-off runs and the own checks; the
   swap stage and the top's new synthesis came after it, so the next
@@ -125,7 +126,9 @@ fixes design fault DR-18, found by a failing bench case; its reason is
 recorded in runs/r11_top_routed.rst. Synthesis of that RTL gives the areas
 below, and the outline follows from 52% utilization at an aspect ratio of
 about 3:2, with the partition included (the floorplan datasheet, section 1).
-The outline did not change with the fix.
+The outline did not change with the fix. Commit 0e7b3cb changes the top's
+synthesis (its register arrays are mapped one entry to a word), not the
+RTL; its trial synthesis gave 88,947 cells against 88,583.
 
 | Figure | Value |
 |---|---|
