@@ -29,8 +29,8 @@ The table compares the specification's targets with the latest measured
 figures. They come from run R15 (runs/r15_vt_swaps.rst): run R13's routed
 databases of both levels (RTL of commit 51f1006, flow of commit 1ef2c3e)
 taken through the swap stage and the final stage of commit 6609b45 and
-signed off by a full `signoff run --record` at each level (configuration of
-the commit that lands this README). Run R14 (runs/r14_clean_build.rst) is
+signed off by a full `signoff run --record` at each level (configuration as
+committed in f0b35b3). Run R14 (runs/r14_clean_build.rst) is
 `make signoff` from a clean checkout of commit 307a50f, without the swap
 stage; its layouts equal run R13's. Every slack through a macro is an
 estimate, because the SRAM views are typical only.
