@@ -32,8 +32,10 @@ taken through the swap stage and the final stage of commit 6609b45 and
 signed off by a full `signoff run --record` at each level (configuration as
 committed in f0b35b3). Run R14 (runs/r14_clean_build.rst) is
 `make signoff` from a clean checkout of commit 307a50f, without the swap
-stage; its layouts equal run R13's. Every slack through a macro is an
-estimate, because the SRAM views are typical only.
+stage; its layouts equal run R13's. The top's power and IR figures of run
+R15 come from a partial run (`--only power,ir,levels`), for the reason in
+the status below. Every slack through a macro is an estimate, because the
+SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
