@@ -150,7 +150,11 @@ $(1)/routed.odb: $(1)/grouted.odb $(call sigs,flow/scripts/detail_route.tcl)
 $(1)/eco.odb: $(1)/routed.odb $(call sigs,flow/scripts/eco.tcl $(3))
 	$$(if $$(or $$(ECO_SKIP),$$(ECO_SKIP_$(notdir $(1)))),cp $$< $$@,$$(call run_stage,$(1),$(2),flow/scripts/eco.tcl,eco))
 
-$(1)/swap.odb: $(1)/eco.odb $(call sigs,flow/scripts/swap.tcl $(3))
+$(1)/slew.odb: $(1)/eco.odb $(call sigs,flow/scripts/slew.tcl $(3))
+	$$(call run_stage,$(1),$(2),flow/scripts/slew.tcl,slew)
+	$$(call run_stage,$(1),$(2) SLEW_APPLY=1,flow/scripts/slew.tcl,slew_apply)
+
+$(1)/swap.odb: $(1)/slew.odb $(call sigs,flow/scripts/swap.tcl $(3))
 	$$(call run_stage,$(1),$(2),flow/scripts/swap.tcl,swap)
 	$$(call run_stage,$(1),$(2) SWAP_APPLY=1,flow/scripts/swap.tcl,swap_apply)
 

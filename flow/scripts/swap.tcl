@@ -4,7 +4,9 @@
 
 source flow/scripts/setup.tcl
 
-read_db $level_dir/eco.odb
+# SWAP_FROM names another stage's database than the slew repair's
+set source_stage [expr {[info exists ::env(SWAP_FROM)] ? $::env(SWAP_FROM) : "slew"}]
+read_db $level_dir/$source_stage.odb
 
 # Extraction drops the router's patches from the database, so the swaps are
 # chosen in one session and applied to the routed database in a second
@@ -41,6 +43,8 @@ puts "routed, before Vt swaps"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+puts "slew violations [sta::max_slew_violation_count]"
+report_check_types -max_slew -violators
 
 # -----------------------------------------------------------------------------
 # Procedures
@@ -195,6 +199,7 @@ puts "after Vt swaps"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+puts "slew violations [sta::max_slew_violation_count]"
 
 set handle [open $swap_list w]
 foreach inst [[block] getInsts] {

@@ -1,0 +1,229 @@
+# =============================================================================
+# slew.tcl  electrical repair on the routed database, routing kept
+# =============================================================================
+#
+# The ECO stage routes every signal net again, and the new routes of some
+# long nets ran past the 0.32 ns slew limit that repair had met on the old
+# ones. This stage repairs slew and load on the extracted routes, moves only
+# new and resized cells, takes the wires off only the nets whose pins changed
+# or moved, and routes those alone, so every other wire stays as it is.
+#
+# Extraction drops the router's patches from the database, so the first
+# session extracts and writes the SPEF and a second one reads it, repairs and
+# routes (SLEW_APPLY=1).
+
+source flow/scripts/setup.tcl
+
+set source_stage [expr {[info exists ::env(SLEW_FROM)] ? $::env(SLEW_FROM) : "eco"}]
+read_db $level_dir/$source_stage.odb
+read_views SS FF
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_parasitics
+
+set spef $level_dir/slew_before.spef
+if {![info exists ::env(SLEW_APPLY)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    exit
+}
+read_spef -corner SS $spef
+read_spef -corner FF $spef
+
+proc electrical_report {when} {
+    puts "$when: slew violations [sta::max_slew_violation_count],\
+          capacitance violations [sta::max_capacitance_violation_count]"
+    report_worst_slack -max
+    report_worst_slack -min
+}
+electrical_report "routed, before repair"
+
+if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    puts "routed database within the electrical limits, no repair"
+    save_stage slew
+    exit
+}
+
+# Cells and connections before repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+proc signal_net {net} {
+    return [expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
+}
+array set before_cell {}
+foreach inst [[block] getInsts] {
+    set before_cell([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+array set before_net {}
+foreach net [[block] getNets] {
+    if {![signal_net $net]} continue
+    set before_net([$net getName]) [net_pins $net]
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Each net with a load over the limit gets a buffer halfway between its
+# driver and the loads over the limit, which drives those loads and the
+# others nearer to them than to the driver. Repair by the resizer was tried
+# here first: it judges the nets on its own global routes, which ran up to
+# half as long as the routed wires, and left all seven partition pins of
+# run R13 over the limit. The new routes are not known yet, so loads within
+# a margin of the limit count too.
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 10}]
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set_max_transition [expr {320.0 * (1 - $slew_margin / 100.0)}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+array set violating_loads {}
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    lappend violating_loads([[$iterm getNet] getName]) [iterm_name $iterm]
+}
+puts "nets with loads within $slew_margin% of the slew limit: [array size violating_loads]"
+
+set_routing_layers -signal M2-$max_signal_layer($level) -clock M4-$max_signal_layer($level)
+if {$level eq "ferret_drs"} {
+    set_global_routing_layer_adjustment M2 0.30
+    set_global_routing_layer_adjustment M3 0.25
+    set_global_routing_layer_adjustment M4-M7 0.15
+} else {
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4-M7 0.25
+}
+global_route -start_incremental -allow_congestion
+
+proc pin_location {name} {
+    set iterm [[block] findITerm $name]
+    lassign [$iterm getAvgXY] ok x y
+    return [list [microns $x] [microns $y]]
+}
+
+set buffer_cell BUFx6f_ASAP7_75t_R
+set index 0
+foreach net [lsort [array names violating_loads]] {
+    set driver {}
+    foreach iterm [[[block] findNet $net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend driver [iterm_name $iterm]
+        }
+    }
+    if {[llength $driver] != 1} {
+        puts "slew repair: net $net has no single driving cell, left as it is"
+        continue
+    }
+    lassign [pin_location [lindex $driver 0]] driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $violating_loads($net) {
+        lassign [pin_location $name] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $violating_loads($net)]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+
+    set moved {}
+    foreach iterm [[[block] findNet $net] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [iterm_name $iterm]
+        lassign [pin_location $name] x y
+        set to_centre [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        set to_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$name in $violating_loads($net) || $to_centre < $to_driver} {
+            lappend moved [get_pins $name]
+        }
+    }
+    set x [expr {($driver_x + $centre_x) / 2}]
+    set y [expr {($driver_y + $centre_y) / 2}]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $moved \
+        -location [list $x $y] -buffer_name slew_buffer_$index -net_name slew_net_$index
+    puts "slew repair: net $net, [llength $moved] loads to slew_buffer_$index at ($x, $y)"
+    incr index
+}
+
+# Only new and resized cells move
+set locked {}
+set changed_cells 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[info exists before_cell($name)] && [lindex $before_cell($name) 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } elseif {![$inst isFixed]} {
+        incr changed_cells
+    }
+}
+puts "cells new or resized: $changed_cells"
+join_region_groups
+detailed_placement -max_displacement {60 40}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of the nets whose pins changed or moved
+set cleared {}
+foreach net [[block] getNets] {
+    if {![signal_net $net]} continue
+    set name [$net getName]
+    set dirty [expr {![info exists before_net($name)] || $before_net($name) ne [net_pins $net]}]
+    if {!$dirty} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set iname [$inst getName]
+            if {![info exists before_cell($iname)] || $before_cell($iname) ne
+                    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+                set dirty 1
+                break
+            }
+        }
+    }
+    if {$dirty} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend cleared $name
+    }
+}
+puts "nets routed again: [llength $cleared]"
+set handle [open $level_dir/slew_nets.txt w]
+puts $handle [join $cleared "\n"]
+close $handle
+
+global_route -end_incremental
+global_connect
+
+# -----------------------------------------------------------------------------
+# Detailed route of the cleared nets
+# -----------------------------------------------------------------------------
+
+set report_dir $level_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $report_dir/slew_drc.rpt -droute_end_iter 20 -verbose 1
+
+global_connect
+save_stage slew
