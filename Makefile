@@ -406,15 +406,16 @@ SIGNOFF_FLAGS ?= --record
 # Both levels to GDS and their views from a clean checkout: the partition
 # through its tree, whose timing views let the top start; the partition to
 # its final stage (and, with SIGNOFF_BESIDE=1, its sign-off run) beside the
-# top to its ECO stage; then the partition's final views, the top's final
-# stage and every hand-off view.
+# top to its slew stage, which reads only the partition's pin loads; then
+# the partition's final views, the top's Vt swaps and final stage, and
+# every hand-off view.
 .PHONY: signoff-build
 signoff-build:
 	$(MAKE) synth
 	$(MAKE) NUM_CORES=$(UPPER_CORES) UPPER_LIB_FROM=cts upper-abstract
 	@status=0; \
 	$(MAKE) NUM_CORES=$(UPPER_CORES) $(if $(SIGNOFF_BESIDE),upper-signoff,upper-final) > $(BUILD)/upper_final.log 2>&1 & upper=$$!; \
-	$(MAKE) NUM_CORES=$(TOP_CORES) UPPER_LIB_FROM=cts $(TOP_DIR)/eco.odb || status=1; \
+	$(MAKE) NUM_CORES=$(TOP_CORES) UPPER_LIB_FROM=cts $(TOP_DIR)/slew.odb || status=1; \
 	wait $$upper || { status=1; echo "the partition stopped, see $(BUILD)/upper_final.log"; }; \
 	exit $$status
 	$(MAKE) NUM_CORES=$(TOP_CORES) handoff

@@ -95,8 +95,38 @@ foreach line [split $text "\n"] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
-    lappend violating_loads([[$iterm getNet] getName]) [iterm_name $iterm]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+        lappend violating_loads([$net getName]) [iterm_name $iterm]
+    } elseif {[$iterm isOutputSignal]} {
+        # A driver over the limit counts every load of its net
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend violating_loads([$net getName]) [iterm_name $load]
+            }
+        }
+    }
+}
+# Clock nets belong to the tree
+proc clock_net {net} {
+    if {[$net getSigType] eq "CLOCK"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach net [array names violating_loads] {
+    if {[clock_net [[block] findNet $net]]} {
+        puts "slew repair: clock net $net left to the tree"
+        unset violating_loads($net)
+        continue
+    }
+    set violating_loads($net) [lsort -unique $violating_loads($net)]
 }
 puts "nets with loads within $slew_margin% of the slew limit: [array size violating_loads]"
 
@@ -118,7 +148,6 @@ proc pin_location {name} {
     return [list [microns $x] [microns $y]]
 }
 
-set buffer_cell BUFx6f_ASAP7_75t_R
 set index 0
 foreach net [lsort [array names violating_loads]] {
     set driver {}
@@ -127,11 +156,23 @@ foreach net [lsort [array names violating_loads]] {
             lappend driver [iterm_name $iterm]
         }
     }
-    if {[llength $driver] != 1} {
-        puts "slew repair: net $net has no single driving cell, left as it is"
+    # An input port under case analysis gets no input buffer from the flow
+    set ports {}
+    foreach bterm [[[block] findNet $net] getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend ports $bterm
+        }
+    }
+    if {[llength $driver] == 1 && [llength $ports] == 0} {
+        lassign [pin_location [lindex $driver 0]] driver_x driver_y
+    } elseif {[llength $driver] == 0 && [llength $ports] == 1} {
+        set box [[lindex $ports 0] getBBox]
+        set driver_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set driver_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+        puts "slew repair: net $net has no single driver, left as it is"
         continue
     }
-    lassign [pin_location [lindex $driver 0]] driver_x driver_y
     set sum_x 0.0
     set sum_y 0.0
     foreach name $violating_loads($net) {
@@ -154,11 +195,13 @@ foreach net [lsort [array names violating_loads]] {
             lappend moved [get_pins $name]
         }
     }
+    # A wide net keeps a driver as strong as the one that it had
+    set buffer_cell [expr {[llength $moved] > 8 ? "BUFx12f_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
     set x [expr {($driver_x + $centre_x) / 2}]
     set y [expr {($driver_y + $centre_y) / 2}]
     insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $moved \
         -location [list $x $y] -buffer_name slew_buffer_$index -net_name slew_net_$index
-    puts "slew repair: net $net, [llength $moved] loads to slew_buffer_$index at ($x, $y)"
+    puts "slew repair: net $net, [llength $moved] loads to slew_buffer_$index ($buffer_cell) at ($x, $y)"
     incr index
 }
 
