@@ -48,7 +48,7 @@ set ::ferret_timing_model 1
 read_views $corner
 # A view from the tree stage or later carries the block's own clock tree, so
 # that a level above can start before the block is routed
-set tree_built [expr {$stage in {cts grouted routed eco slew swap final}}]
+set tree_built [expr {$stage in {cts grouted routed eco final}}]
 if {$tree_built} {
     set ::clock_tree_built 1
 }
