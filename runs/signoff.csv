@@ -22,15 +22,15 @@ ferret_upper,bench_power_window_end_ns,13575.3
 ferret_upper,bench_power_window_start_ns,11351.3
 ferret_upper,bench_req_per_cycle,1
 ferret_upper,bench_visit_interval_cycles,2
-ferret_upper,cell_area_um2,1533.79
+ferret_upper,cell_area_um2,1534.52
 ferret_upper,core_area_um2,13266.3
 ferret_upper,die_area_um2,13404.1
 ferret_upper,excepted_endpoints,0
 ferret_upper,exceptions,4
-ferret_upper,hold_slack_ns,0.010196
+ferret_upper,hold_slack_ns,0.010212
 ferret_upper,period_ns,1.111
-ferret_upper,power_mw,31.1938
-ferret_upper,setup_slack_ns,0.005534
+ferret_upper,power_mw,31.1892
+ferret_upper,setup_slack_ns,0.004692
 ferret_upper,synth_cells,11165
 ferret_upper,timed_endpoints,6122
-ferret_upper,wire_length_um,183060
+ferret_upper,wire_length_um,182656
