@@ -65,11 +65,11 @@ export SCAN_EXCLUDE = */pm_request*
 # CI places without timing weights to keep within its time
 export GLOBAL_TIMING_DRIVEN ?= 1
 
-# ECO_SKIP=1 passes a routed database on to the final stage unchanged, where
-# the time for the ECO's second detailed route is not at hand; sign-off then
-# judges the routed slack. The top skips its ECO by default: the ECO routes
-# every net again, which at the top takes as long as its first detailed route
-# (2 h 12 min at 8 threads in run R12).
+# ECO_SKIP=1 passes a routed database on to the slew stage unchanged, where
+# the time for the ECO's second detailed route is not at hand. The top skips
+# its ECO by default: the ECO routes every net again, which at the top takes
+# as long as its first detailed route (2 h 12 min at 8 threads in run R12).
+# The slew and swap stages that follow keep the routing.
 ECO_SKIP ?=
 ECO_SKIP_ferret_drs ?= 1
 
