@@ -323,14 +323,21 @@ route moves each net, the ECO repairs with 25 ps of setup margin and 20% of
 slew margin. A routed level that meets timing by 5 ps and the electrical
 limits skips the ECO, and ``make ECO_SKIP=1`` passes a routed level on
 without one where the time for a second detailed route is not at hand (the
-top in run R12). Fill and decap cells are inserted after routing, the layout is
+top, by default). Two stages that keep the routing follow. The slew stage
+reads the extracted routes, gives each net with a load within 10% of the
+0.32 ns slew limit a buffer halfway between its driver and those loads,
+and routes only the nets that changed, because the resizer's own wire
+estimate saw long detoured nets within the limit. The swap stage then
+trades cells on paths below 8 ps of setup for a faster Vt flavour and on
+paths below 3 ps of hold for a slower one, which changes no wire, with the
+SLVT share held under 27%. Fill and decap cells are inserted after routing, the layout is
 extracted with the kit's rules (one set for every corner), and the GDS is
 merged by KLayout from the DEF. The partition's LEF comes from its placed
 database, which already obstructs every routing layer, and its Liberty views
 come from the final database, one corner a session. Views from the tree
 stage or later carry the block's propagated clock on placement or
 global-route parasitics, so that the top can be placed and its tree built
-before the partition is routed (``make UPPER_LIB_FROM=cts``); the top's ECO
+before the partition is routed (``make UPPER_LIB_FROM=cts``); the top's swap
 and final stages and sign-off then read the views from the final database.
 
 11 Runs
