@@ -73,6 +73,13 @@ export GLOBAL_TIMING_DRIVEN ?= 1
 ECO_SKIP ?=
 ECO_SKIP_ferret_drs ?= 1
 
+# SLEW_SKIP=1 passes the ECO's database on to the swap stage unchanged. The
+# top skips the slew stage by default until its detailed route handles pins
+# that lose their access points: in run R18 it stopped in its third
+# iteration with DRT-1231 on a scan flop's SE pin next to the new cells.
+SLEW_SKIP ?=
+SLEW_SKIP_ferret_drs ?= 1
+
 # -----------------------------------------------------------------------------
 # Content signatures
 # -----------------------------------------------------------------------------
@@ -151,8 +158,8 @@ $(1)/eco.odb: $(1)/routed.odb $(call sigs,flow/scripts/eco.tcl $(3))
 	$$(if $$(or $$(ECO_SKIP),$$(ECO_SKIP_$(notdir $(1)))),cp $$< $$@,$$(call run_stage,$(1),$(2),flow/scripts/eco.tcl,eco))
 
 $(1)/slew.odb: $(1)/eco.odb $(call sigs,flow/scripts/slew.tcl $(3))
-	$$(call run_stage,$(1),$(2),flow/scripts/slew.tcl,slew)
-	$$(call run_stage,$(1),$(2) SLEW_APPLY=1,flow/scripts/slew.tcl,slew_apply)
+	$$(if $$(or $$(SLEW_SKIP),$$(SLEW_SKIP_$(notdir $(1)))),cp $$< $$@,$$(call run_stage,$(1),$(2),flow/scripts/slew.tcl,slew))
+	$$(if $$(or $$(SLEW_SKIP),$$(SLEW_SKIP_$(notdir $(1)))),,$$(call run_stage,$(1),$(2) SLEW_APPLY=1,flow/scripts/slew.tcl,slew_apply))
 
 $(1)/swap.odb: $(1)/slew.odb $(call sigs,flow/scripts/swap.tcl $(3))
 	$$(call run_stage,$(1),$(2),flow/scripts/swap.tcl,swap)

@@ -327,7 +327,9 @@ top, by default). Two stages that keep the routing follow. The slew stage
 reads the extracted routes, gives each net with a load within 10% of the
 0.32 ns slew limit a buffer halfway between its driver and those loads,
 and routes only the nets that changed, because the resizer's own wire
-estimate saw long detoured nets within the limit. The swap stage then
+estimate saw long detoured nets within the limit. The top skips the slew
+stage for now (``SLEW_SKIP_ferret_drs``), because its detailed route stopped
+on a pin that had lost its access points (DRT-1231). The swap stage then
 trades cells on paths below 8 ps of setup for a faster Vt flavour and on
 paths below 3 ps of hold for a slower one, which changes no wire, with the
 SLVT share held under 27%. Fill and decap cells are inserted after routing, the layout is
