@@ -28,7 +28,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 # The kit's Verilog models are RVT only. The LVT and SLVT cells behave alike,
 # so their models are the RVT ones renamed.
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
-SIM_MODELS  = $(CHECKS_DIR)/cells.v tb/models/fakeram7_256x34.sv tb/models/fakeram7_256x256.sv
+SIM_MODELS  = $(CHECKS_DIR)/cells.v scripts/checks/sram_supply.sv tb/models/fakeram7_256x34.sv tb/models/fakeram7_256x256.sv
 IVERILOG    = iverilog -g2012
 SIM_TIMEOUT = 1800
 

@@ -11,6 +11,8 @@ module fakeram7_256x256 (
   input  logic         ce_in
 );
 
+  import ferret_model::fail;
+
   logic [255:0] memory [256];
   logic [255:0] read_word;
   logic         read_valid;
@@ -31,8 +33,8 @@ module fakeram7_256x256 (
     switched = ferret_model::on_vdd_q(path);
     faulty   = ferret_model::sram_fault(bank, fault_row, fault_bit, fault_value) &&
                bank == ferret_model::bank_name(path);
-    if (faulty && !(fault_row inside {[0:255]} && fault_bit inside {[0:255]}))
-      ferret_model::fail($sformatf("%m: no cell at row %0d, bit %0d", fault_row, fault_bit));
+    if (faulty && !(fault_row >= 0 && fault_row <= 255 && fault_bit >= 0 && fault_bit <= 255))
+      fail($sformatf("%m: no cell at row %0d, bit %0d", fault_row, fault_bit));
   end
 
   function automatic logic [255:0] random_word();
@@ -77,7 +79,7 @@ module fakeram7_256x256 (
 
   always_ff @(posedge clk) begin
     if (switched && ferret_model::vdd_q_modelled && !ferret_model::vdd_q_up && !clocked_down) begin
-      ferret_model::fail($sformatf("%m clocked with VDD_Q down"));
+      fail($sformatf("%m clocked with VDD_Q down"));
       clocked_down <= 1'b1;
     end
   end

@@ -11,6 +11,8 @@ module fakeram7_256x34 (
   input  logic        ce_in
 );
 
+  import ferret_model::fail;
+
   logic [33:0] memory [256];
   logic [33:0] read_word;
   logic        read_valid;
@@ -31,8 +33,8 @@ module fakeram7_256x34 (
     switched = ferret_model::on_vdd_q(path);
     faulty   = ferret_model::sram_fault(bank, fault_row, fault_bit, fault_value) &&
                bank == ferret_model::bank_name(path);
-    if (faulty && !(fault_row inside {[0:255]} && fault_bit inside {[0:33]}))
-      ferret_model::fail($sformatf("%m: no cell at row %0d, bit %0d", fault_row, fault_bit));
+    if (faulty && !(fault_row >= 0 && fault_row <= 255 && fault_bit >= 0 && fault_bit <= 33))
+      fail($sformatf("%m: no cell at row %0d, bit %0d", fault_row, fault_bit));
   end
 
   // Word as the cells hold it
@@ -72,7 +74,7 @@ module fakeram7_256x34 (
 
   always_ff @(posedge clk) begin
     if (switched && ferret_model::vdd_q_modelled && !ferret_model::vdd_q_up && !clocked_down) begin
-      ferret_model::fail($sformatf("%m clocked with VDD_Q down"));
+      fail($sformatf("%m clocked with VDD_Q down"));
       clocked_down <= 1'b1;
     end
   end
