@@ -59,6 +59,11 @@ R14   51f1006  partition  final    -21.8       --           +10.2        0      
 R14   51f1006  top        final    -10.6       -0.144       -1.7         0          0         48    11,742
 R15   51f1006  partition  final    +5.5        0            +10.2        0          0         48    1,534
 R15   51f1006  top        final    +8.5        0            +2.3         0          0         48    11,742
+R16   51f1006  top        grouted  -24.4       -0.532       +4.7         0          --        48    --
+R16   51f1006  top        routed   -68.0       -5.263       -3.3         --         0         48    --
+R17   51f1006  partition  final    +4.7        0            +10.2        0          0         48    1,535
+R18   51f1006  partition  final    +4.7        0            +10.2        0          0         48    1,535
+R18   51f1006  top        final    -32.3       -2.022       -5.4         0          0         48    11,927
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -103,3 +108,12 @@ full sign-off runs and the own checks. It gave run R13's figures exactly.
 Run R15 took run R13's routed databases through the swap stage of commit
 6609b45; its rows are those of each level's full sign-off run (the top's
 power, ir and levels figures of that run are not valid, see its record).
+
+Run R16 is ``make signoff`` in a fresh clone of commit d61ddfe, the first
+build with the top's synthesis of commit 0e7b3cb, stopped once both levels
+were routed; its routed row is the flow's report on the extracted routes.
+Run R17 took run R13's partition ECO database through the slew stage of
+commit e8a809e. Run R18 ran ``make signoff``'s remaining targets at commit
+9892e16 on a copy of run R16's build folder; its rows are those of each
+level's full sign-off run, and the top's hold is the worst over every mode
+and corner (shift at FF; +1.9 ps at FF in func).
