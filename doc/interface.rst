@@ -201,7 +201,10 @@ per cycle.
 A status word is offered on ``st_data`` while ``st_valid`` is high and is
 held until ``st_ready`` takes it. Status words are never dropped. While the
 status port is held off and the status queue is full, visits wait to end and
-``in_ready`` is low, so no beat is accepted until a word has been taken. Status words of visits leave in the order in which the
+``in_ready`` is low, so no beat is accepted until a word has been taken. A doorbell on an active queue keeps a status entry for
+four cycles after its decision, for the REFUSED word that a length overflow
+found by the cursor bank brings; a doorbell on an idle queue keeps none
+(the specification, section 3.6). Status words of visits leave in the order in which the
 visits end. The order of REFUSED and power event words against visit words
 is free.
 

@@ -161,6 +161,19 @@ page offset, and the upper 52 address bits take a precomputed increment on a
 page crossing. Visits are prefetched two deep, so the splitter moves from the
 last request of one visit to the first of the next without a gap.
 
+3.6 Status entries kept for carries
+-----------------------------------
+
+A doorbell on an active queue whose remaining length is not exact at its
+decision, because neither a visit nor the forward register holds its cursor,
+is checked for a carry by the cursor bank's read-modify-write, which reports
+four cycles after the update. From its decision until then it keeps one
+status entry for the REFUSED word of reason 2 that a carry brings. A doorbell
+is decided, and a visit ends, only while the status queue has an entry free
+beyond those kept. A doorbell on an idle queue cannot carry and keeps none, so
+with one entry free such doorbells wait only for their cursor bank, at most
+two cycles behind the doorbell ahead.
+
 4 Memories
 ==========
 

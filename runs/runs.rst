@@ -117,3 +117,7 @@ commit e8a809e. Run R18 ran ``make signoff``'s remaining targets at commit
 9892e16 on a copy of run R16's build folder; its rows are those of each
 level's full sign-off run, and the top's hold is the worst over every mode
 and corner (shift at FF; +1.9 ps at FF in func).
+
+Run R19 is ``signoff run --only`` of the bench and mutants checks of both
+levels and the top's coverage check, with the latency run's new status-entry case; it rebuilt no
+layout and has no row (runs/r19_status_room.rst).

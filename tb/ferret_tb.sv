@@ -668,6 +668,7 @@ module ferret_tb;
     $display("FIGURE doorbell_latency_cycles %0d", worst);
     wait_quiet(2000);
     model.final_check(1'b1, 0);
+    status_room();
   endtask
 
   // =========================================================================
@@ -1968,6 +1969,75 @@ module ferret_tb;
 
     for (int bank = 0; bank < 4; bank++)
       steady_upper_bank(bank);
+    model.final_check(1'b1, 0);
+  endtask
+
+  // =========================================================================
+  // latency, second part: doorbells on idle queues keep no status entry
+  // =========================================================================
+  // A doorbell on an active queue keeps one status entry from its decision
+  // until the bank's carry check four cycles later, for a REFUSED word of
+  // reason 2. A doorbell on an idle queue cannot carry and keeps none, so with
+  // one free entry left it waits only for its cursor bank (specification,
+  // section 3.6). No credit is ever granted here, so every visit stalls in the
+  // splitter before its end and takes no status entry; the status port is
+  // held off with four REFUSED words taken in, which leaves one entry free.
+
+  // A doorbell takes its cursor bank for a two-cycle read-modify-write, so
+  // the next one waits at most for that
+  localparam int STATUS_ROOM_WAIT = 2;
+
+  task automatic status_room();
+    int unsigned refusals;
+    int unsigned requests;
+    watchdog_cycles = cycle + 3000;
+    credit_hold = 1'b1;
+    st_block    = 1'b1;
+    reset_both();
+    configure(OP_SET_MRRS, 0, 0);
+    tick(10);
+
+    // Five long queues fill the five visit slots and stall there
+    requests = request_count;
+    for (int k = 0; k < 5; k++) begin
+      setup_queue(200 + k, 10 + k, 0, 64'h40_0000_0000 + k * 64'h100_0000);
+      ring(200 + k, 128 * 64);
+    end
+    flush_ingress();
+    tick(100);
+    if (request_count != requests)
+      fail($sformatf("%0d requests issued without a credit", request_count - requests));
+
+    // Four REFUSED words: one in the output register, three in the queue
+    refusals = refused_count;
+    for (int k = 0; k < 4; k++)
+      ring_refused(300 + k, TENANTS + k, 64);
+    flush_ingress();
+    tick(20);
+    if (!st_valid || refused_count != refusals)
+      fail("the four REFUSED words are not held at the status port");
+
+    // Eight doorbells on idle queues of both lower cursor banks
+    beat_wait_max = 0;
+    beat_wait_log = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      setup_queue(400 + k, 20 + k, 1, 64'h41_0000_0000 + k * 64'h100_0000);
+      ring(400 + k, 256);
+    end
+    flush_ingress(200);
+    beat_wait_log = 1'b0;
+    $display("status_room: longest wait of a doorbell on an idle queue with one status entry free, %0d cycles",
+             beat_wait_max);
+    if (beat_wait_max > STATUS_ROOM_WAIT)
+      fail($sformatf("a doorbell on an idle queue waited %0d cycles with a status entry free, expected at most %0d",
+                     beat_wait_max, STATUS_ROOM_WAIT));
+
+    // Everything drains once the port and the credits are free
+    st_block    = 1'b0;
+    credit_hold = 1'b0;
+    wait_quiet(4000);
+    if (refused_count != refusals + 4)
+      fail($sformatf("%0d REFUSED words, expected 4", refused_count - refusals));
     model.final_check(1'b1, 0);
   endtask
 

@@ -52,7 +52,7 @@ through a macro is an estimate, because the SRAM views are typical only.
 | Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.99%, VSS 2.56% (open, listed with a 'tool:' reason); own stand-in `make ir-distributed`: top 0.228% and 0.972%, summed with the partition 0.561% and 1.306% at peak, 0.701% and 1.632% at 1.25 times (pass); `make ir-sum` on sign-off's figures fails | sign-off run R18, `make ir-distributed` |
 | Placed cells, both levels | about 50,000 | 117,332 with ties and buffers at placement (miss) | run R6, 48 tenants |
 | SLVT share | 28% of cells at most | 20.8% partition, 21.6% top, 21.5% together | `make check-slvt`, run R18 |
-| Mutants caught (sign-off bar 85% of 30) | 26 of 30 | partition 26; top 25 (miss, listed) | sign-off, run R18 |
+| Mutants caught (sign-off bar 85% of 30) | 26 of 30 | partition 26; top 27 (control draw 19 of 20) | `signoff run --only mutants`, run R19 (runs/r19_status_room.rst); the top's full run R18 read 25 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make ci` |
 | Scan shift through every chain | passes | passes on the final netlists (20 chains at the top, longest 644, the partition's 2 of 505 among them; pm_q_on_req high through shift and capture) | `make check-scan`, run R18 |
 | Four-state and domain-off runs | nothing unknown after reset or past the clamps | both pass on the final netlists | `make check-xprop`, `make check-domain-off`, run R18 |
@@ -62,7 +62,11 @@ through a macro is an estimate, because the SRAM views are typical only.
 The partition `ferret_upper` is signed off: its full `signoff run --record`
 of run R18 in this checkout read SIGNOFF PASS with 27 checks passed. The
 top is not: its run R18 read SIGNOFF FAIL with 24 checks passed: failed slack, on one shift-mode hold path that had no pending row when the run was made; open mutants, ir and electrical, each on the pending list (signoff/pending) with its figure. runs/signoff.csv holds both
-records of run R18.
+records of run R18. Since then the bench's latency run checks that a
+doorbell on an idle queue keeps no status entry (run R19), which catches 27
+of the top's 30 drawn mutants in `signoff run --only mutants`; the top's
+mutants row is off the pending list, and its next full run reads them
+with this bench.
 
 What is open at the top, by class:
 
@@ -90,9 +94,10 @@ What is open at the top, by class:
   2.99% and 2.56% on run R15's layout), and `make ir-distributed` stands
   in: it lets the current in every 5.4 um, where the partition's own M6
   straps feed its M7 straps.
-- Mutants: 25 of 30 at the top against the bar of 26, with the reason of
-  each survivor on its pending row.
 - Size: 117,332 placed cells against about 50,000, at 48 tenants.
+
+Closed in run R19: the top's mutants check, 27 of 30 with the latency
+run's status-entry case (a partial run; see above).
 
 Closed in run R18: the rtl check at the top (it passed with the new synthesis; 12 of 34,059 compare points, all in u_visit.deficit, rest on 20,000 random cycles rather than a proof), the partition's
 slew pins, and the own checks' four-state, scan and domain-off runs, which
@@ -101,7 +106,9 @@ state from the bench's package (fixed in commit 007ae72).
 
 The next work, in this order: a timing repair of the routed top that keeps
 the routing, with shift-mode hold in the swap stage; the slew stage at the
-top past DRT-1231; the last mutant at the top.
+top past DRT-1231; a full `make signoff` of both levels at the current
+commit, which would also record the top's mutants and try the IR row's
+'tool:' reason on signoff's current version.
 
 ## RTL freeze
 
