@@ -121,3 +121,15 @@ and corner (shift at FF; +1.9 ps at FF in func).
 Run R19 is ``signoff run --only`` of the bench and mutants checks of both
 levels and the top's coverage check, with the latency run's new status-entry case; it rebuilt no
 layout and has no row (runs/r19_status_room.rst).
+
+Run R20 is ``make signoff`` in a fresh clone of commit b1a9104 on another
+machine of 15 cores, from an empty build folder, end to end: it started at
+14:11 and ended at 16:18 (top detailed route 42 min 35 s at 12 threads, peak
+35.3 GB). Both levels' full sign-off runs wrote exactly run R18's rows to
+runs/signoff.csv, which therefore did not change: the partition read
+SIGNOFF PASS with 27 checks, the top SIGNOFF OPEN with 25 checks passed
+and mutants (25 of 30 with that commit's bench), ir, slack and electrical
+open on their pending rows. Its own checks failed flat-timing (setup
+-58.7 ps at SS, hold -7.8 ps) and ir-sum, as in run R18; ir-distributed,
+check-scan, check-xprop, check-domain-off, check-slvt and check-floorplan
+passed.

@@ -104,6 +104,12 @@ slew pins, and the own checks' four-state, scan and domain-off runs, which
 had stopped compiling the macro models since the models took their supply
 state from the bench's package (fixed in commit 007ae72).
 
+Run R20, `make signoff` from a clean clone of commit b1a9104 on another
+machine, ran end to end in 2 h 7 min and repeated run R18's sign-off
+figures exactly (runs/runs.rst). On its final database the shift-mode hold
+path runs from the port's input buffer straight to the flop's SI, and no
+Vt of the flop mends it, so it needs a delay cell routed in.
+
 The next work, in this order: a timing repair of the routed top that keeps
 the routing, with shift-mode hold in the swap stage; the slew stage at the
 top past DRT-1231; a full `make signoff` of both levels at the current
