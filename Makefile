@@ -66,12 +66,14 @@ export SCAN_EXCLUDE = */pm_request*
 export GLOBAL_TIMING_DRIVEN ?= 1
 
 # ECO_SKIP=1 passes a routed database on to the slew stage unchanged, where
-# the time for the ECO's second detailed route is not at hand. The top skips
-# its ECO by default: the ECO routes every net again, which at the top takes
-# as long as its first detailed route (2 h 12 min at 8 threads in run R12).
-# The slew and swap stages that follow keep the routing.
+# the time for the ECO's second detailed route is not at hand. The ECO
+# routes every net again, about as long as the first detailed route (42 min
+# at the top at 12 threads in run R20). The top's ECO repairs func, shift
+# and func_qoff in sessions of their own and moves the partition's clock
+# gate up the tree (flow/scripts/eco_top.tcl). The slew and swap stages
+# that follow keep the routing.
 ECO_SKIP ?=
-ECO_SKIP_ferret_drs ?= 1
+ECO_SKIP_ferret_drs ?=
 
 # SLEW_SKIP=1 passes the ECO's database on to the swap stage unchanged. The
 # top skips the slew stage by default until its detailed route handles pins
@@ -138,6 +140,22 @@ $(OUTLINE_FILE): $(UPPER_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_2_yosys.v $(call 
 # Stages after placement, the same at both levels
 # -----------------------------------------------------------------------------
 
+# The partition repairs and routes in one session. The top repairs each
+# mode in a session of its own (func, then ECO_MODES), then routes.
+define eco_level
+	$(call run_stage,$(1),$(2),flow/scripts/eco.tcl,eco)
+endef
+
+ECO_MODES ?= shift func_qoff
+
+# Each repair session reads and rewrites eco_repair.odb
+define eco_top
+	$(call run_stage,$(1),$(2) ECO_PHASE=func,flow/scripts/eco_top.tcl,eco_func)
+	$(foreach mode,$(ECO_MODES),$(call run_stage,$(1),$(2) ECO_PHASE=mode ECO_MODE=$(mode),flow/scripts/eco_top.tcl,eco_$(mode))
+	)
+	$(call run_stage,$(1),$(2) ECO_PHASE=route,flow/scripts/eco_top.tcl,eco_route)
+endef
+
 # $(1) level folder, $(2) environment, $(3) functional SDC, $(4) shift SDC,
 # $(5) more inputs of the tree stage, $(6) GDS of hardened blocks, $(7) their
 # LEF abstracts
@@ -154,8 +172,8 @@ $(1)/grouted.odb: $(1)/cts.odb $(call sigs,flow/scripts/global_route.tcl)
 $(1)/routed.odb: $(1)/grouted.odb $(call sigs,flow/scripts/detail_route.tcl)
 	$$(call run_stage,$(1),$(2),flow/scripts/detail_route.tcl,detail_route)
 
-$(1)/eco.odb: $(1)/routed.odb $(call sigs,flow/scripts/eco.tcl $(3))
-	$$(if $$(or $$(ECO_SKIP),$$(ECO_SKIP_$(notdir $(1)))),cp $$< $$@,$$(call run_stage,$(1),$(2),flow/scripts/eco.tcl,eco))
+$(1)/eco.odb: $(1)/routed.odb $(call sigs,$(if $(filter ferret_drs,$(notdir $(1))),flow/scripts/eco_top.tcl $(TOP_SDC),flow/scripts/eco.tcl $(3)))
+	$$(if $$(or $$(ECO_SKIP),$$(ECO_SKIP_$(notdir $(1)))),cp $$< $$@,$$(call $(if $(filter ferret_drs,$(notdir $(1))),eco_top,eco_level),$(1),$(2)))
 
 $(1)/slew.odb: $(1)/eco.odb $(call sigs,flow/scripts/slew.tcl $(3))
 	$$(if $$(or $$(SLEW_SKIP),$$(SLEW_SKIP_$(notdir $(1)))),cp $$< $$@,$$(call run_stage,$(1),$(2),flow/scripts/slew.tcl,slew))

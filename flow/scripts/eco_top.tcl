@@ -1,0 +1,198 @@
+# =============================================================================
+# eco_top.tcl  timing repair of the routed top level in each mode
+# =============================================================================
+#
+# The top's routed database misses setup in func at SS (the partition's link
+# read data into the tenant lists' registers, through broadcast buffers
+# whose routed wires are long), and hold in shift at FF on the path from
+# scan_in[17] to the pm_clk chain, which the functional constraints do not
+# time. The stage repairs each mode in a session of its own, since a session
+# holds one set of constraints:
+#
+#   ECO_PHASE=func   extract the routed database, repair slew, load, setup
+#                    and hold under the functional constraints on the
+#                    extracted parasitics (eco_repair.odb)
+#   ECO_PHASE=mode   repair setup and hold under the constraints of mode
+#                    ECO_MODE on the same parasitics (eco_repair.odb again)
+#   ECO_PHASE=route  take every signal wire off and route again from the
+#                    global routes that the repairs kept up to date (eco.odb)
+#
+# Each repair session keeps the global routes of its changed nets
+# (global_route -start_incremental and -end_incremental), so that the route
+# session has guides for every net. Nets that a repair made or changed have
+# no extracted parasitics; the resizer estimates them.
+
+source flow/scripts/setup.tcl
+
+set phase $::env(ECO_PHASE)
+set report_dir $level_dir/reports
+file mkdir $report_dir
+
+proc eco_reports {when} {
+    puts "$when"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    puts "slew violations [sta::max_slew_violation_count],\
+          capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+# The resizer reads the extraction of the routed database. A net that an
+# earlier phase made or removed is not in it, so the extraction's unknown
+# names are warnings here, though read_constraints makes them errors.
+proc read_extraction {} {
+    global level_dir
+    if {[info commands ::sta::sta_warn_plain] ne ""} {
+        rename ::sta::sta_warn ""
+        rename ::sta::sta_warn_plain ::sta::sta_warn
+    }
+    read_spef -corner SS $level_dir/eco_before.spef
+    read_spef -corner FF $level_dir/eco_before.spef
+}
+
+proc legalize_and_save {stage} {
+    join_region_groups
+    detailed_placement -max_displacement {60 40}
+    check_placement -verbose
+    global_route -end_incremental
+    global_connect
+    save_stage $stage
+}
+
+# Moves the clock pin of the partition's clock gate from its tree net to the
+# net that feeds the buffer levels above it, and reports the arrivals
+proc move_upper_clock_tap {levels} {
+    set gate [[block] findInst u_upper_clock_gate/u_cell]
+    if {$gate eq "NULL"} { error "no partition clock gate u_upper_clock_gate/u_cell" }
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    puts "partition clock gate on [$net getName], arrival\
+          [format %.1f [get_property [get_pins u_upper_clock_gate/u_cell/CLK] arrival_max_rise]] ps"
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "clock net [$net getName] has no buffer driver"
+        }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set input $iterm }
+        }
+        set net [$input getNet]
+        puts "  level [expr {$level + 1}]: [$driver getName] ([[$driver getMaster] getName]) is fed by [$net getName]"
+    }
+    if {$levels > 0} {
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    puts "partition clock gate on [$net getName], arrival\
+          [format %.1f [get_property [get_pins u_upper_clock_gate/u_cell/CLK] arrival_max_rise]] ps,\
+          partition clock pin [format %.1f [get_property [get_pins u_upper/core_clk] arrival_max_rise]] ps"
+}
+
+proc repair_layers {} {
+    global level max_signal_layer
+    set_routing_layers -signal M2-$max_signal_layer($level) -clock M4-$max_signal_layer($level)
+    set_global_routing_layer_adjustment M2 0.30
+    set_global_routing_layer_adjustment M3 0.25
+    set_global_routing_layer_adjustment M4-M7 0.15
+}
+
+switch $phase {
+    func {
+        read_db $level_dir/routed.odb
+        read_views SS FF
+        set ::clock_tree_built 1
+        read_constraints $::env(FUNC_SDC)
+        set_propagated_clock [all_clocks]
+        set_parasitics
+
+        # Extracted parasitics, the same for both corners, as sign-off's
+        # timing reads one extraction at each corner
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $level_dir/eco_before.spef
+        read_extraction
+        eco_reports "routed, func, before repair"
+
+        repair_layers
+        global_route -start_incremental -allow_congestion
+
+        # The partition's clock gate hangs on a leaf of the register tree,
+        # so the partition's clock pin is reached as late as the top's
+        # registers and the partition's own tree comes on top of that: its
+        # link read data into the tenant lists missed setup by 31 ps, while
+        # the top's paths into the partition kept 93 ps and more, and the
+        # partition's paths into the top 346 ps of hold (run R21, global
+        # route, func at SS and FF). The gate's clock pin moves up the tree
+        # by ECO_UPPER_CLOCK_LEVELS buffers, each about 38 ps at SS, which
+        # gives that slack to the paths out of the partition and takes it
+        # from the paths into it; hold into the partition gains as much.
+        set levels [expr {[info exists ::env(ECO_UPPER_CLOCK_LEVELS)] ? $::env(ECO_UPPER_CLOCK_LEVELS) : 2}]
+        move_upper_clock_tap $levels
+        eco_reports "func, partition clock gate $levels tree levels up"
+
+        # Sign-off reads slack a few ps apart from this session and the new
+        # routes move it again, hence the margins. Slew and load take 20% and
+        # 10%, as in the partition's ECO.
+        repair_design -slew_margin 20 -cap_margin 10
+        repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_last_gasp
+        repair_timing -hold -hold_margin 5
+        eco_reports "func, after repair"
+        legalize_and_save eco_repair
+    }
+    mode {
+        set mode $::env(ECO_MODE)
+        read_db $level_dir/eco_repair.odb
+        read_views SS FF
+        set ::clock_tree_built 1
+        read_constraints constraints/$level.$mode.sdc
+        set_propagated_clock [all_clocks]
+        set_parasitics
+        read_extraction
+        eco_reports "$mode, before repair"
+
+        repair_layers
+        global_route -start_incremental -allow_congestion
+        # Setup only where the mode has a miss of its own; every repair must
+        # keep the functional repair's slack, which this session cannot see,
+        # so hold repair inserts delay only and setup repair sizes only
+        if {[sta::worst_slack_cmd max] < 10e-12} {
+            repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffering \
+                -skip_gate_cloning -skip_buffer_removal
+        }
+        repair_timing -hold -hold_margin 5
+        eco_reports "$mode, after repair"
+        legalize_and_save eco_repair
+    }
+    route {
+        read_db $level_dir/eco_repair.odb
+
+        # Every signal wire goes and the detailed router starts again from
+        # the global routes. Routing only the changed nets left the router
+        # against the old wires with a quarter of a million markers in its
+        # first pass (the partition, run R12).
+        set cleared 0
+        foreach net [[block] getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        puts "nets routed again: $cleared"
+
+        set_routing_layers -signal M2-$max_signal_layer($level) -clock M4-$max_signal_layer($level)
+        set_thread_count $::env(NUM_CORES)
+        detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+
+        global_connect
+        save_stage eco
+    }
+    default {
+        error "ECO_PHASE must be func, mode or route"
+    }
+}
