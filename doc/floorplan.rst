@@ -288,7 +288,13 @@ on M4 to M7. The SRAM clock pins are taken off the clock net while the tree
 is built, because the tree builder would give them a macro tree of their own,
 and each is then joined to the nearest leaf net of the register tree. At the
 top, the partition's clock pin hangs behind the clock gate
-``u_upper_clock_gate``.
+``u_upper_clock_gate``. The tree builder hangs that gate on a leaf net like
+any register, so the partition's clock pin is reached as late as the top's
+registers and the partition's own tree comes on top. The top's ECO stage
+moves the gate's clock pin two buffer levels up the tree, to the net that
+feeds the leaf's parent buffer, about 74 ps earlier at SS: the partition's
+paths into the top gain that slack and its input paths give it up (section
+10).
 
 Once the tree exists, the SDC is read again, so that the port budgets count
 from the propagated mean arrival, and setup and then hold are repaired at SS
@@ -319,11 +325,18 @@ parasitics where the level's size allows, SLVT cells with slack are
 recovered, and detailed routing follows with up to 20 iterations. An ECO
 stage then extracts the routed layout, repairs it on those parasitics and
 routes every signal net again from the new guides. Because that second
-route moves each net, the ECO repairs with 25 ps of setup margin and 20% of
-slew margin. A routed level that meets timing by 5 ps and the electrical
-limits skips the ECO, and ``make ECO_SKIP=1`` passes a routed level on
-without one where the time for a second detailed route is not at hand (the
-top, by default). Two stages that keep the routing follow. The slew stage
+route moves each net, the partition's ECO repairs with 25 ps of setup margin
+and 20% of slew margin. A routed partition that meets timing by 5 ps and the
+electrical limits skips the ECO, and ``make ECO_SKIP=1`` passes a routed
+level on without one where the time for a second detailed route is not at
+hand. The top's ECO (flow/scripts/eco_top.tcl) runs in sessions of its own,
+since a session holds one set of constraints: the first extracts the routed
+top, moves the partition's clock gate up the tree (section 9) and repairs
+slew, load, setup (15 ps of margin) and hold (5 ps) in ``func``; the next
+two repair hold in ``shift``, which the functional constraints do not time
+on the ``pm_clk`` chain's scan input, and setup and hold in ``func_qoff``,
+both on the same extraction; each keeps the global routes of the nets it
+changed, and a last session routes every signal net again from them. Two stages that keep the routing follow. The slew stage
 reads the extracted routes, gives each net with a load within 10% of the
 0.32 ns slew limit a buffer halfway between its driver and those loads,
 and routes only the nets that changed, because the resizer's own wire
