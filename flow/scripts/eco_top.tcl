@@ -92,6 +92,39 @@ proc move_upper_clock_tap {levels} {
           partition clock pin [format %.1f [get_property [get_pins u_upper/core_clk] arrival_max_rise]] ps"
 }
 
+# The flow buffers no input port under case analysis, so such a port drives
+# its loads across the die on one wire: test_mode read 0.373 ns of slew at
+# SS at u_power_ctrl's loads after run R22's ECO. Each input port, other than
+# a clock, whose net has more than one load gets a buffer at the middle of
+# its loads, which then drives them all.
+proc buffer_wide_inputs {} {
+    set index 0
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lassign [$iterm getAvgXY] ok x y
+            set sum_x [expr {$sum_x + [microns $x]}]
+            set sum_y [expr {$sum_y + [microns $y]}]
+        }
+        if {[llength $loads] < 2} continue
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $loads \
+            -location [list $x $y] -buffer_name port_buffer_$index -net_name port_net_$index
+        puts "port [$bterm getName]: [llength $loads] loads to port_buffer_$index at ($x, $y)"
+        incr index
+    }
+    puts "input ports buffered: $index"
+}
+
 proc repair_layers {} {
     global level max_signal_layer
     set_routing_layers -signal M2-$max_signal_layer($level) -clock M4-$max_signal_layer($level)
@@ -133,6 +166,7 @@ switch $phase {
         set levels [expr {[info exists ::env(ECO_UPPER_CLOCK_LEVELS)] ? $::env(ECO_UPPER_CLOCK_LEVELS) : 2}]
         move_upper_clock_tap $levels
         eco_reports "func, partition clock gate $levels tree levels up"
+        buffer_wide_inputs
 
         # Sign-off reads slack a few ps apart from this session and the new
         # routes move it again, hence the margins. Slew and load take 20% and
