@@ -64,6 +64,11 @@ R16   51f1006  top        routed   -68.0       -5.263       -3.3         --     
 R17   51f1006  partition  final    +4.7        0            +10.2        0          0         48    1,535
 R18   51f1006  partition  final    +4.7        0            +10.2        0          0         48    1,535
 R18   51f1006  top        final    -32.3       -2.022       -5.4         0          0         48    11,927
+R21   51f1006  partition  final    +4.7        0            +10.2        0          0         48    1,535
+R21   51f1006  top        final    -32.3       -2.022       -5.4         0          0         48    11,927
+R22   51f1006  top        eco      -2.4        -0.004       +4.4         --         0         48    --
+R22   51f1006  partition  final    +4.7        0            +10.2        0          0         48    1,535
+R22   51f1006  top        final    +8.4        0            +4.3         0          0         48    11,934
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -133,3 +138,27 @@ open on their pending rows. Its own checks failed flat-timing (setup
 -58.7 ps at SS, hold -7.8 ps) and ir-sum, as in run R18; ir-distributed,
 check-scan, check-xprop, check-domain-off, check-slvt and check-floorplan
 passed.
+
+Run R21 is ``make signoff`` in a fresh clone of commit ca41f45 on the same
+kind of machine, from an empty build folder, end to end (18:03 to 20:13). It
+repeated run R18's layout and figures exactly; the top's sign-off read
+SIGNOFF OPEN with 26 checks passed, its mutants check passing at 27 of 30
+(runs/r21_r22_top_eco.rst).
+
+Run R22 is the top's first ECO (flow/scripts/eco_top.tcl) on run R21's
+routed top, its four sessions run by hand at 8 threads with make's
+environment, then ``make signoff``'s remaining targets at commit 8d9101e
+on a copy of run R21's build folder. The ECO moves the partition's clock
+gate two tree levels up and repairs func, shift and func_qoff before every
+net is routed again. Its ``eco`` row is the swap stage's report on the
+extracted ECO database, before swaps; its final rows are the full sign-off
+runs. The top met setup and hold in every mode and corner (+8.4 ps, +4.3
+ps); its verdict read SIGNOFF FAIL only on the two pending rows that had
+nothing left to fail, with electrical (2 slew pins on the test_mode net)
+and ir open (runs/r21_r22_top_eco.rst).
+
+Run R23 is ``make signoff`` at commit ed0d48f on a copy of run R21's build
+folder, with the port buffer of commit 2429842 in the top's ECO. Its first
+detailed route of the ECO was killed by the kernel for want of memory while
+run R22's sign-off ran beside it; ``make build/flow/ferret_drs/swap.odb``
+was then started again alone. R23_STATUS

@@ -15,106 +15,100 @@ switched rail VDD_Q.
 
 ![Routed top level](runs/ferret_drs_routed.png)
 
-The picture shows the routed top level `ferret_drs` of run R18 (made by
+The picture shows the routed top level `ferret_drs` of run R22 (made by
 scripts/layout_picture.py from its final DEF, with the partition drawn from
 its LEF): the always-on logic on the west, the link and cursor macro columns
 in the middle, and the partition `ferret_upper` on the east under the top's
-M7 to M9 grid. The routed partition of run R18 is in
+M7 to M9 grid. The routed partition of runs R18 to R22 (one layout) is in
 runs/ferret_upper_routed.png.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. They come from run R18 (runs/r18_slew_build.rst): `make signoff`'s
-targets at commit 9892e16 on a copy of run R16's build folder, run R16
-being `make signoff` from a clean checkout of commit d61ddfe (RTL of commit
-51f1006, the top's new synthesis of commit 0e7b3cb), stopped once both
-levels were routed. Make's content signatures kept every stage up to the
-ECO and ran the slew, swap and final stages and the views again. The
-partition's sign-off run was repeated in this checkout, so that its lock
-check compared the locked limits (the clones hold none). Every slack
-through a macro is an estimate, because the SRAM views are typical only.
+figures. They come from run R22 (runs/r21_r22_top_eco.rst): the top's ECO
+(flow/scripts/eco_top.tcl, its four sessions run by hand at 8 threads)
+on the routed top of run R21, then `make signoff`'s remaining targets at
+commit 8d9101e on a copy of run R21's build folder. Run R21 is `make
+signoff` from a clean checkout of commit ca41f45 (RTL of commit 51f1006,
+the top's synthesis of commit 0e7b3cb), end to end. Every slack through a
+macro is an estimate, because the SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Requests per cycle (8 or more active queues) | 1.0 | 1.0 | bench workload run |
 | Cycles between visit starts | 2.0 at most | 2.0 | bench visit_rate run |
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
-| Setup, partition, every mode and corner | no negative slack | +4.7 ps at SS | sign-off, run R18 |
-| Hold, partition, every mode and corner | no negative slack | +10.2 ps | sign-off, run R18 |
-| Setup, top, every mode and corner | no negative slack | -32.3 ps at SS in func (248 endpoints, the tenant lists' registers fed by the partition's link read data), -7.5 ps in func_qoff (13 endpoints); TT and FF met (miss, listed); run R15 with the packed arrays: +8.5 ps | sign-off, run R18 |
-| Hold, top, every mode and corner | no negative slack | -5.4 ps at FF and -3.8 ps at TT in shift, on scan_in[17] into u_power_ctrl's settle_count[2] (1 endpoint; miss, listed after the run); func +1.9 ps at FF | sign-off, run R18 |
-| Setup and hold, flat across both levels | no negative slack | setup -58.7 ps at SS in func (720 endpoints, the partition's cursor and link data into the top), hold -23.4 ps at FF (27 endpoints, the tenant lists' write_queue into link bank L0's tail) and -7.8 ps at SS; shift and func_qoff fail too (miss, not yet on the pending list as the flat script is the project's own) | `make flat-timing`, run R18 |
-| Routed design rules, partition | clean | clean (router, rules and the DRC deck) | sign-off, run R18 |
-| Routed design rules, top | clean | clean (router, rules and the DRC deck on 120 of 600 windows) | sign-off, run R18 |
-| Slew, capacitance and fanout | within limits | partition: within limits (run R17's 7 pins at 0.40 ns repaired by the slew stage); top: 13 pins over at SS (worst u_power_ctrl/_192_/A2 0.402 ns), 1 at TT and FF (miss, listed) | sign-off, run R18 |
-| Static IR drop, partition share | 0.4% | 0.333% VDD, 0.333% VSS | sign-off, run R18 |
-| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.99%, VSS 2.56% (open, listed with a 'tool:' reason); own stand-in `make ir-distributed`: top 0.228% and 0.972%, summed with the partition 0.561% and 1.306% at peak, 0.701% and 1.632% at 1.25 times (pass); `make ir-sum` on sign-off's figures fails | sign-off run R18, `make ir-distributed` |
+| Setup, partition, every mode and corner | no negative slack | +4.7 ps at SS | sign-off, run R22 |
+| Hold, partition, every mode and corner | no negative slack | +10.2 ps | sign-off, run R22 |
+| Setup, top, every mode and corner | no negative slack | +8.4 ps at SS in func (run R21 without the ECO: -32.3 ps) | sign-off, run R22 |
+| Hold, top, every mode and corner | no negative slack | +4.3 ps (run R21: -5.4 ps at FF in shift) | sign-off, run R22 |
+| Setup and hold, flat across both levels | no negative slack | setup -19.2 ps at SS in func (23 endpoints, the partition's cursor and link data into the top; miss, not on the pending list as the flat script is the project's own); the other eight mode and corner pairs pass; hold passes everywhere (+4.3 ps at FF). Run R21: setup -58.7 ps, hold -23.4 ps | `make flat-timing`, run R22 |
+| Routed design rules, partition | clean | clean (router, rules and the DRC deck) | sign-off, run R22 |
+| Routed design rules, top | clean | clean (router, rules and the DRC deck on 120 of 600 windows) | sign-off, run R22 |
+| Slew, capacitance and fanout | within limits | partition: within limits; top: 2 pins over at SS, u_power_ctrl/_192_/A2 0.373 ns and _191_/B 0.343 ns, 1 at TT (0.329 ns), both on the unbuffered test_mode net (miss, listed; run R21: 13 pins) | sign-off, run R22 |
+| Static IR drop, partition share | 0.4% | 0.333% VDD, 0.333% VSS | sign-off, run R22 |
+| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.99%, VSS 2.56% (open, listed with a 'tool:' reason, tried again in runs R21 and R22); own stand-in `make ir-distributed`: top 0.228% and 0.909%, summed with the partition 0.561% and 1.242% at peak, 0.701% and 1.553% at 1.25 times (pass); `make ir-sum` on sign-off's figures fails | sign-off run R22, `make ir-distributed` |
 | Placed cells, both levels | about 50,000 | 117,332 with ties and buffers at placement (miss) | run R6, 48 tenants |
-| SLVT share | 28% of cells at most | 20.8% partition, 21.6% top, 21.5% together | `make check-slvt`, run R18 |
-| Mutants caught (sign-off bar 85% of 30) | 26 of 30 | partition 26; top 27 (control draw 19 of 20) | `signoff run --only mutants`, run R19 (runs/r19_status_room.rst); the top's full run R18 read 25 |
+| SLVT share | 28% of cells at most | 20.8% partition, 21.5% top, 21.4% together | `make check-slvt`, run R22 |
+| Mutants caught (sign-off bar 85% of 30) | 26 of 30 | partition 26; top 27 (control draw 19 of 20) | sign-off, runs R21 and R22 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make ci` |
-| Scan shift through every chain | passes | passes on the final netlists (20 chains at the top, longest 644, the partition's 2 of 505 among them; pm_q_on_req high through shift and capture) | `make check-scan`, run R18 |
-| Four-state and domain-off runs | nothing unknown after reset or past the clamps | both pass on the final netlists | `make check-xprop`, `make check-domain-off`, run R18 |
+| Scan shift through every chain | passes | passes on the final netlists (20 chains at the top, longest 644, the partition's 2 of 505 among them; pm_q_on_req high through shift and capture) | `make check-scan`, run R22 |
+| Four-state and domain-off runs | nothing unknown after reset or past the clamps | both pass on the final netlists | `make check-xprop`, `make check-domain-off`, run R22 |
 
 ## Status
 
 The partition `ferret_upper` is signed off: its full `signoff run --record`
-of run R18 in this checkout read SIGNOFF PASS with 27 checks passed. The
-top is not: its run R18 read SIGNOFF FAIL with 24 checks passed: failed slack, on one shift-mode hold path that had no pending row when the run was made; open mutants, ir and electrical, each on the pending list (signoff/pending) with its figure. runs/signoff.csv holds both
-records of run R18. Since then the bench's latency run checks that a
-doorbell on an idle queue keeps no status entry (run R19), which catches 27
-of the top's 30 drawn mutants in `signoff run --only mutants`; the top's
-mutants row is off the pending list, and its next full run reads them
-with this bench.
+read SIGNOFF PASS with 27 checks in runs R21 and R22. The top is not. Its
+run R22 read SIGNOFF FAIL with 26 checks passed: slack failed only because
+the pending rows for setup and for shift-mode hold, made for run R18's
+misses, had nothing left to fail (setup +8.4 ps, hold +4.3 ps in every mode
+and corner); commit ed0d48f removes those rows, and the top's sign-off has
+not been run with the new list. Electrical and ir are open on their pending
+rows (signoff/pending). runs/signoff.csv holds the figures of run R22.
+
+The top's ECO (flow/scripts/eco_top.tcl, from commit 86f49cb) closed its
+timing. The partition's clock gate hung on a leaf of the register tree, so
+the partition's clock pin came about 150 ps after the top's registers and
+its link read data missed setup into the tenant lists by 68 ps once
+routed. The ECO moves the gate's clock pin two buffer levels up the tree
+(74 ps earlier at SS), which the paths out of the partition gain and the
+paths into it, with 93 ps and more to spare, give up; then it repairs func,
+shift and func_qoff in sessions of their own and routes every net again.
 
 What is open at the top, by class:
 
-- Timing. The top's new synthesis maps the tenant lists' arrays one entry
-  to a word, which the rtl check needs, and the registers of the 48
-  tenants' head_shadow and next entries now take the partition's link read
-  data through a broadcast whose routed wires are long: setup read -68.0
-  ps after routing and -32.3 ps after 120 Vt swaps. The top has no timing
-  ECO, because its ECO routes every net again (about two hours); the next
-  step is a timing repair that keeps the routing, as the slew stage does.
-  One shift-mode hold path (scan_in[17] into u_power_ctrl's settle_count[2],
-  -5.4 ps at FF) was not on the pending list when the run was made, since
-  the swap stage repairs hold in func mode only; its row was added after the
-  run.
-- Electrical. 13 pins over the 0.32 ns slew limit at SS. The slew stage,
-  which buffers such nets and routes only them, cleared the partition's 7
-  pins, but at the top its detailed route of the 84 changed nets stopped
-  with DRT-1231 on a scan flop's SE pin next to the new cells, so the top
-  skips the stage (`SLEW_SKIP_ferret_drs`) until the route clears such
-  pins' wires and runs again.
+- Electrical. 2 pins over the 0.32 ns slew limit at SS, both loads of the
+  input port test_mode, which the flow leaves unbuffered because every
+  mode holds it by case analysis. Commit 2429842 gives such a port a
+  buffer at the middle of its loads in the ECO's first session; its run
+  (R23) had not reached sign-off when this was written (see runs/runs.rst).
+  The top still skips the slew stage (`SLEW_SKIP_ferret_drs`), whose
+  detailed route stopped with DRT-1231 in run R18.
 - IR at the top. Sign-off lets a hardened block's current in at one node
   of each supply pin, the middle of each of the partition's seven 182 um M7
   straps, so the whole current runs along up to 5.5 um of 0.544 um strap.
   The pending row's reason starts with 'tool:' (signoff 1.6d read the same
-  2.99% and 2.56% on run R15's layout), and `make ir-distributed` stands
+  2.99% and 2.56% in runs R15 to R22), and `make ir-distributed` stands
   in: it lets the current in every 5.4 um, where the partition's own M6
   straps feed its M7 straps.
+- Flat timing (own check): setup -19.2 ps at SS in func, on 23 endpoints
+  of the partition's cursor and link data into the top, which the
+  partition's Liberty views read about 27 ps better than flat timing does.
 - Size: 117,332 placed cells against about 50,000, at 48 tenants.
+- The top's full sign-off with the new pending list, and a clean `make
+  signoff` at the current commit, which routes the ECO at 12 threads.
 
-Closed in run R19: the top's mutants check, 27 of 30 with the latency
-run's status-entry case (a partial run; see above).
+Closed in run R22: the top's setup and hold in every mode and corner, and
+flat hold. Closed in run R21: the top's mutants check in a full run (27 of
+30). Closed in run R18: the rtl check at the top (12 of 34,059 compare
+points, all in u_visit.deficit, rest on 20,000 random cycles rather than
+a proof), the partition's slew pins, and the own checks' four-state, scan
+and domain-off runs.
 
-Closed in run R18: the rtl check at the top (it passed with the new synthesis; 12 of 34,059 compare points, all in u_visit.deficit, rest on 20,000 random cycles rather than a proof), the partition's
-slew pins, and the own checks' four-state, scan and domain-off runs, which
-had stopped compiling the macro models since the models took their supply
-state from the bench's package (fixed in commit 007ae72).
-
-Run R20, `make signoff` from a clean clone of commit b1a9104 on another
-machine, ran end to end in 2 h 7 min and repeated run R18's sign-off
-figures exactly (runs/runs.rst). On its final database the shift-mode hold
-path runs from the port's input buffer straight to the flop's SI, and no
-Vt of the flop mends it, so it needs a delay cell routed in.
-
-The next work, in this order: a timing repair of the routed top that keeps
-the routing, with shift-mode hold in the swap stage; the slew stage at the
-top past DRT-1231; a full `make signoff` of both levels at the current
-commit, which would also record the top's mutants and try the IR row's
-'tool:' reason on signoff's current version.
+The next work, in this order: the top's sign-off run with the port buffer
+of commit 2429842 and the new pending list (`make signoff`); the slew stage
+at the top past DRT-1231, or the remaining slew pins by the ECO; flat
+setup on the partition's output paths, which the partition's views read better than flat timing does.
 
 ## RTL freeze
 
@@ -163,7 +157,7 @@ checks on their bad inputs (chains and bumps, SLVT share, IR sum), and
 | `make clock-report` | clock arrival and skew at the port registers, macros and all registers of both final databases |
 | `make pictures`, `make pictures-routed` | layout pictures of the placed or final databases into runs/ |
 | `make UPPER_LIB_FROM=cts ...` | the top placed and its tree built against the partition's tree-stage timing views, before the partition is routed |
-| `make ECO_SKIP=1 ...` | a routed level passed to its final stage without the ECO's second detailed route; the top skips it by default (`ECO_SKIP_ferret_drs=1`), since its ECO routes every net again for about as long as its first detailed route |
+| `make ECO_SKIP=1 ...` | a routed level passed on without the ECO's second detailed route, which takes about as long as its first (the top's ECO, flow/scripts/eco_top.tcl, repairs each mode in a session of its own and moves the partition's clock gate up the tree; `ECO_MODES` lists the modes after func) |
 | `make SLEW_SKIP=1 ...` | a level's ECO database passed to its swap stage without the slew stage; the top skips it by default (`SLEW_SKIP_ferret_drs=1`), since its detailed route stopped on DRT-1231 in run R18 |
 | `make bumps`, `make power-sources` | the bump plan and the sign-off supply points from the top's grid |
 | `make early` | `signoff run --early` on both placed levels |
