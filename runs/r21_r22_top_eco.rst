@@ -131,6 +131,24 @@ The own checks on run R22's final databases:
 - check-scan, check-xprop, check-domain-off, check-slvt (20.8% partition,
   21.5% top, 21.4% together) and check-floorplan passed.
 
+Excerpt of the flat timing report at SS in func (build/flow/flat_timing/func_SS.rpt of run R22)::
+
+    setup  WNS    -19.2 ps  TNS     -254.9 ps  failing endpoints 23
+    hold   WNS     23.6 ps  TNS        0.0 ps  failing endpoints 0
+
+    P1 link row   setup     14.8 ps  u_wrr/prefetch_select[20]$_DFF_P_/QN -> u_upper/g_link[2].u_bank/head[2]$_SDFFE_PN0P_/D
+    P1 link row   hold     159.5 ps  u_tenant_lists/multi[11]$_SDFF_PN0_/QN -> u_upper/g_link[0].u_bank/u_sram/u_macro/addr_in[7]
+    P2 link data  setup     -1.7 ps  u_upper/g_link[0].u_bank/match[1]$_DFF_P_/QN -> u_tenant_lists/head_shadow[35][6]$_DFF_P_/D
+    P2 link data  hold     423.6 ps  u_upper/g_link[2].u_bank/entry_data[2][22]$_DFFE_PP_/QN -> u_tenant_lists/head_shadow[18][22]$_DFF_P_/D
+    any boundary  setup    -19.2 ps  u_upper/cursor_read_data[64]$_DFF_P_/QN -> u_visit/other[2][64]$_DFFE_PP_/D
+    any boundary  hold      35.4 ps  u_tenant_lists/write_queue[11]$_DFF_P_/QN -> u_upper/g_link[0].u_bank/tail[1]$_SDFF_PN0_/D
+
+    core_clk top        10932 registers  latency min   263.0  mean   297.2  max   337.8 ps
+    core_clk partition   1010 registers  latency min   501.8  mean   509.7  max   530.6 ps
+    core_clk partition mean less top mean 212.6 ps
+    pm_clk   top           14 registers  latency min    69.4  mean    72.2  max    77.0 ps
+    pm_clk   partition no clocked register
+
 The routed picture runs/ferret_drs_routed.png is run R22's.
 
 5 What went wrong or was not run
@@ -148,5 +166,16 @@ The routed picture runs/ferret_drs_routed.png is run R22's.
   (the buffer went in; func +16.7 ps after repair, as in run R22), but its
   detailed route was killed by the kernel for want of memory eight minutes
   in, while run R22's sign-off ran beside it (47 GB machine; the route
-  peaks at 35 GB). It was started again alone; see the run table for how
-  far it came.
+  peaks at 35 GB). It was started again alone: the route took 41 min at
+  12 threads with no marker left, and the swap stage read setup +11.0 ps
+  after 5 swaps, hold +3.5 ps and no slew pin over the limit in the flow's
+  extraction. Its final stage and GDS ran by make, and the top's ``signoff
+  run`` without --record at commit ed0d48f passed slack in every mode and
+  corner (setup +11.0 ps, worst of every mode and corner; hold +3.5 ps at
+  FF) and electrical with no pin over a limit; electrical failed only on
+  its pending row, which had nothing left to fail. ir stayed open on its
+  'tool:' row (2.99%, 2.56%). Its verdict read SIGNOFF FAIL with 27 checks passed: failed
+  electrical (the pending row only) and record (setup_slack_ns 0.010962
+  against the clone's recorded -0.032331 of run R21, outside 0.0222), open
+  ir. The run had no --record, so runs/signoff.csv keeps run R22's
+  figures.

@@ -69,6 +69,7 @@ R21   51f1006  top        final    -32.3       -2.022       -5.4         0      
 R22   51f1006  top        eco      -2.4        -0.004       +4.4         --         0         48    --
 R22   51f1006  partition  final    +4.7        0            +10.2        0          0         48    1,535
 R22   51f1006  top        final    +8.4        0            +4.3         0          0         48    11,934
+R23   51f1006  top        final    +11.0       0            +3.5         0          0         48    --
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -161,4 +162,11 @@ Run R23 is ``make signoff`` at commit ed0d48f on a copy of run R21's build
 folder, with the port buffer of commit 2429842 in the top's ECO. Its first
 detailed route of the ECO was killed by the kernel for want of memory while
 run R22's sign-off ran beside it; ``make build/flow/ferret_drs/swap.odb``
-was then started again alone. R23_STATUS
+was then started again alone. The ECO's sessions inserted the port buffer on
+``test_mode`` (one port qualified) and read the same repair figures as run
+R22; the route of every net took 41 min at 12 threads (peak 35.9 GB) and
+ended with no marker. The swap stage's report on the extracted routes read
+setup -5.1 ps before and +11.0 ps after 5 Vt swaps, hold +3.5 ps, and no
+pin over the slew limit at SS or FF, against 2 in run R22. The top's final
+stage and GDS then ran by make, and ``signoff run`` without --record at
+commit ed0d48f (runs/r21_r22_top_eco.rst).

@@ -30,7 +30,11 @@ figures. They come from run R22 (runs/r21_r22_top_eco.rst): the top's ECO
 on the routed top of run R21, then `make signoff`'s remaining targets at
 commit 8d9101e on a copy of run R21's build folder. Run R21 is `make
 signoff` from a clean checkout of commit ca41f45 (RTL of commit 51f1006,
-the top's synthesis of commit 0e7b3cb), end to end. Every slack through a
+the top's synthesis of commit 0e7b3cb), end to end. The top's setup, hold
+and slew rows come from run R23: the ECO of commit 2429842 (which adds a
+buffer on the test_mode port) run by make at 12 threads on another copy of
+run R21's build folder, then the top's final stage and a `signoff run`
+without --record at commit ed0d48f (runs/runs.rst). Every slack through a
 macro is an estimate, because the SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
@@ -40,12 +44,12 @@ macro is an estimate, because the SRAM views are typical only.
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
 | Setup, partition, every mode and corner | no negative slack | +4.7 ps at SS | sign-off, run R22 |
 | Hold, partition, every mode and corner | no negative slack | +10.2 ps | sign-off, run R22 |
-| Setup, top, every mode and corner | no negative slack | +8.4 ps at SS in func (run R21 without the ECO: -32.3 ps) | sign-off, run R22 |
-| Hold, top, every mode and corner | no negative slack | +4.3 ps (run R21: -5.4 ps at FF in shift) | sign-off, run R22 |
+| Setup, top, every mode and corner | no negative slack | +11.0 ps (run R22: +8.4 ps; run R21 without the ECO: -32.3 ps) | sign-off, run R23 |
+| Hold, top, every mode and corner | no negative slack | +3.5 ps at FF (run R22: +4.3 ps; run R21: -5.4 ps at FF in shift) | sign-off, run R23 |
 | Setup and hold, flat across both levels | no negative slack | setup -19.2 ps at SS in func (23 endpoints, the partition's cursor and link data into the top; miss, not on the pending list as the flat script is the project's own); the other eight mode and corner pairs pass; hold passes everywhere (+4.3 ps at FF). Run R21: setup -58.7 ps, hold -23.4 ps | `make flat-timing`, run R22 |
 | Routed design rules, partition | clean | clean (router, rules and the DRC deck) | sign-off, run R22 |
 | Routed design rules, top | clean | clean (router, rules and the DRC deck on 120 of 600 windows) | sign-off, run R22 |
-| Slew, capacitance and fanout | within limits | partition: within limits; top: 2 pins over at SS, u_power_ctrl/_192_/A2 0.373 ns and _191_/B 0.343 ns, 1 at TT (0.329 ns), both on the unbuffered test_mode net (miss, listed; run R21: 13 pins) | sign-off, run R22 |
+| Slew, capacitance and fanout | within limits | within limits at both levels (top, run R22: 2 pins over on the unbuffered test_mode net; run R21: 13 pins) | sign-off, runs R22 and R23 |
 | Static IR drop, partition share | 0.4% | 0.333% VDD, 0.333% VSS | sign-off, run R22 |
 | Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.99%, VSS 2.56% (open, listed with a 'tool:' reason, tried again in runs R21 and R22); own stand-in `make ir-distributed`: top 0.228% and 0.909%, summed with the partition 0.561% and 1.242% at peak, 0.701% and 1.553% at 1.25 times (pass); `make ir-sum` on sign-off's figures fails | sign-off run R22, `make ir-distributed` |
 | Placed cells, both levels | about 50,000 | 117,332 with ties and buffers at placement (miss) | run R6, 48 tenants |
@@ -63,8 +67,21 @@ run R22 read SIGNOFF FAIL with 26 checks passed: slack failed only because
 the pending rows for setup and for shift-mode hold, made for run R18's
 misses, had nothing left to fail (setup +8.4 ps, hold +4.3 ps in every mode
 and corner); commit ed0d48f removes those rows, and the top's sign-off has
-not been run with the new list. Electrical and ir are open on their pending
-rows (signoff/pending). runs/signoff.csv holds the figures of run R22.
+not been run with the new list. Electrical and ir were open on their pending
+rows. runs/signoff.csv holds the figures of run R22.
+
+Run R23 took the ECO of commit 2429842, which also buffers the test_mode
+port, through make from run R21's routed top, and ran the top's sign-off
+without --record at commit ed0d48f. Its slack (setup +11.0 ps, hold +3.5
+ps) and electrical checks passed in every mode and corner; electrical
+failed only on its pending row, which had nothing left to fail and is now
+removed. Its verdict read SIGNOFF FAIL with 27 checks passed:
+failed electrical (that pending row only) and record (the sign-off run
+compared the clone's runs/signoff.csv, which still held run R21's setup of
+-32.3 ps, against +11.0 ps; runs/signoff.csv now holds run R22's +8.4 ps),
+open ir. With the pending list and figures of this commit, the top's
+remaining open check is ir, on its 'tool:' row; a recorded full run has
+not been made.
 
 The top's ECO (flow/scripts/eco_top.tcl, from commit 86f49cb) closed its
 timing. The partition's clock gate hung on a leaf of the register tree, so
@@ -77,13 +94,7 @@ shift and func_qoff in sessions of their own and routes every net again.
 
 What is open at the top, by class:
 
-- Electrical. 2 pins over the 0.32 ns slew limit at SS, both loads of the
-  input port test_mode, which the flow leaves unbuffered because every
-  mode holds it by case analysis. Commit 2429842 gives such a port a
-  buffer at the middle of its loads in the ECO's first session; its run
-  (R23) had not reached sign-off when this was written (see runs/runs.rst).
-  The top still skips the slew stage (`SLEW_SKIP_ferret_drs`), whose
-  detailed route stopped with DRT-1231 in run R18.
+- Electrical: closed in run R23 (see above); its pending row is removed.
 - IR at the top. Sign-off lets a hardened block's current in at one node
   of each supply pin, the middle of each of the partition's seven 182 um M7
   straps, so the whole current runs along up to 5.5 um of 0.544 um strap.
@@ -105,10 +116,12 @@ points, all in u_visit.deficit, rest on 20,000 random cycles rather than
 a proof), the partition's slew pins, and the own checks' four-state, scan
 and domain-off runs.
 
-The next work, in this order: the top's sign-off run with the port buffer
-of commit 2429842 and the new pending list (`make signoff`); the slew stage
-at the top past DRT-1231, or the remaining slew pins by the ECO; flat
-setup on the partition's output paths, which the partition's views read better than flat timing does.
+The next work, in this order: a clean `make signoff` at the current commit,
+which records the top's sign-off with the ECO and the new pending list and
+runs the own checks on run R23's kind of layout; flat setup on the
+partition's output paths, which the partition's views read better than
+flat timing does; the slew stage at the top past DRT-1231, which run R23
+did not need.
 
 ## RTL freeze
 
