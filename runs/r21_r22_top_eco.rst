@@ -18,7 +18,7 @@ Run R22 is the top's ECO of commit 86f49cb (flow/scripts/eco_top.tcl, the
 same content at commit 8d9101e) on run R21's routed top, followed by
 ``make signoff``'s remaining targets at commit 8d9101e in a second clone,
 on a copy of run R21's build folder. The ECO's four sessions ran with the
-environment that make gives them, but by hand in a folder of their own
+environment that make gives them, but outside make, in a folder of their own
 (``/var/cache``), at 8 threads rather than make's 12, so that they could
 start while run R21's sign-off was still running; their databases, the
 extraction and the logs were then copied into the build folder. Make's
@@ -154,7 +154,7 @@ The routed picture runs/ferret_drs_routed.png is run R22's.
 5 What went wrong or was not run
 ================================
 
-- The ECO's sessions of run R22 ran by hand at 8 threads, not by make at
+- The ECO's sessions of run R22 ran outside make at 8 threads, not by make at
   12 (section 1).
 - The pending rows of the top's run R22 were those of commit ca41f45, so
   its verdict reads FAIL on the two rows that the ECO left without a miss;

@@ -147,7 +147,7 @@ SIGNOFF OPEN with 26 checks passed, its mutants check passing at 27 of 30
 (runs/r21_r22_top_eco.rst).
 
 Run R22 is the top's first ECO (flow/scripts/eco_top.tcl) on run R21's
-routed top, its four sessions run by hand at 8 threads with make's
+routed top, its four sessions run outside make at 8 threads with make's
 environment, then ``make signoff``'s remaining targets at commit 8d9101e
 on a copy of run R21's build folder. The ECO moves the partition's clock
 gate two tree levels up and repairs func, shift and func_qoff before every

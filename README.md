@@ -26,7 +26,7 @@ runs/ferret_upper_routed.png.
 
 The table compares the specification's targets with the latest measured
 figures. They come from run R22 (runs/r21_r22_top_eco.rst): the top's ECO
-(flow/scripts/eco_top.tcl, its four sessions run by hand at 8 threads)
+(flow/scripts/eco_top.tcl, its four sessions run outside make at 8 threads)
 on the routed top of run R21, then `make signoff`'s remaining targets at
 commit 8d9101e on a copy of run R21's build folder. Run R21 is `make
 signoff` from a clean checkout of commit ca41f45 (RTL of commit 51f1006,
