@@ -336,7 +336,27 @@ slew, load, setup (15 ps of margin) and hold (5 ps) in ``func``; the next
 two repair hold in ``shift``, which the functional constraints do not time
 on the ``pm_clk`` chain's scan input, and setup and hold in ``func_qoff``,
 both on the same extraction; each keeps the global routes of the nets it
-changed, and a last session routes every signal net again from them. Two stages that keep the routing follow. The slew stage
+changed, and a last session routes every signal net again from them.
+
+The first of those sessions also puts each isolation clamp at its pin.
+Placement and its repair had left the partition's clamps (the AND2 gates of
+``ferret_iso_clamp`` at the top) up to 136 um west of the partition's pins,
+with buffers between pins and clamps: 159 in run R21's routed top, and 174
+before 162 of the 334 pins in run R23's final top. Those buffers sat on VDD
+with inputs that float while VDD_Q is off, which the power intent does not
+allow (the clamp comes first on the always-on side), and the long wires from
+the partition's weak port buffers read about 28 ps better through its
+Liberty views than in flat timing, because a view takes the whole load at
+the pin: flat timing missed setup by 19.2 ps on ``cursor_read_data`` in run
+R22, where the top's sign-off read +8.4 ps. The session removes those
+buffers, moves each clamp 2 um outside the partition's edge level with its
+pin, makes both of its nets anew (so that the extraction, which knows their
+old routes, leaves them to the resizer's placement estimate) and marks the
+net between pin and clamp do-not-touch. The resizer's pin swaps do not heed
+that mark, so the top's repairs swap no pins; each repair session checks
+that every partition output still drives its clamp alone before it saves.
+
+Two stages that keep the routing follow. The slew stage
 reads the extracted routes, gives each net with a load within 10% of the
 0.32 ns slew limit a buffer halfway between its driver and those loads,
 and routes only the nets that changed, because the resizer's own wire
