@@ -152,8 +152,8 @@ check-domain-off: $(CHECKS_DIR)/cells.v
 	$(call gate_run,domain_off,$(CHECK_TOP_ODB),$(CHECK_UPPER_ODB),$(GATE_OUT),+domain_off); \
 	$(call verdict,check-domain-off,$(CHECK_TOP_ODB) and $(CHECK_UPPER_ODB): clamps hold with VDD_Q off; upper queues served after two power-ups,$(GATE_OUT)/domain_off.*.log,$(GATE_OUT))
 
-# The port register of dma_ready loses its reset, and one clamp is held
-# open. Each run must fail for that reason.
+# The port register of dma_ready loses its reset, one clamp is held open,
+# and one clamp is fed through a buffer. Each run must fail for that reason.
 GATE_BAD_OUT = $(CHECKS_DIR)/bad/gate
 
 check-xprop-bad: $(CHECKS_DIR)/cells.v
@@ -181,6 +181,17 @@ check-domain-off-bad: $(CHECKS_DIR)/cells.v
 	grep -m 1 "^FAIL domain_off: cycle" $(GATE_BAD_OUT)/domain_off.sim.log | grep -q ": clamp [0-9]* of" \
 	    || { echo "check-domain-off-bad: FAIL (the run failed, but not on the clamp)"; exit 1; }; \
 	echo "check-domain-off-bad: PASS (an open clamp with VDD_Q off is caught)"
+	@ODB=$(CHECK_TOP_ODB) BROKEN=$(GATE_BAD_OUT)/clamp_buffered.odb \
+	    $(OPENROAD) tests/cases/clamp_buffered.tcl > $(GATE_BAD_OUT)/clamp_buffered.log 2>&1 \
+	    || { echo "check-domain-off-bad: FAIL (the buffered case could not be made, see $(GATE_BAD_OUT)/clamp_buffered.log)"; exit 1; }
+	@if ODB=$(GATE_BAD_OUT)/clamp_buffered.odb CLAMPS=$(GATE_BAD_OUT)/clamp_buffered.vh \
+	    $(OPENROAD) scripts/checks/clamp_list.tcl > $(GATE_BAD_OUT)/clamp_buffered.list.log 2>&1; then \
+	    echo "check-domain-off-bad: FAIL (check-domain-off passed a buffer before a clamp)"; exit 1; \
+	fi; \
+	grep -h "^FAIL isolation" $(GATE_BAD_OUT)/clamp_buffered.list.log; \
+	grep "^FAIL isolation" $(GATE_BAD_OUT)/clamp_buffered.list.log | grep -q "cursor_read_data\[0\] drives clamp_buffered_cell" \
+	    || { echo "check-domain-off-bad: FAIL (the clamp list failed, but not on the buffer)"; exit 1; }; \
+	echo "check-domain-off-bad: PASS (a buffer before a clamp is caught)"
 
 # -----------------------------------------------------------------------------
 # SLVT share

@@ -2,8 +2,9 @@
 # clamp_list.tcl  isolation clamp pins of the top for the testbench
 # =============================================================================
 
-# Writes Verilog that gathers the data output and enable input of every
-# clamp cell of the top's netlist, so that the testbench can watch them
+# Checks that every partition output drives its clamp alone and near its
+# pin, then writes Verilog that gathers the data output and enable input of
+# every clamp cell of the top's netlist, so that the testbench can watch them
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
@@ -25,6 +26,52 @@ proc from_partition {iterm} {
     }
     return 0
 }
+
+# Every output of the partition drives its clamp alone, with the clamp
+# within 10 um of the pin: a buffer or a long wire before the clamp is on
+# the always-on side with nothing to hold it while VDD_Q is off. Each miss
+# is one FAIL line, and any miss stops the list.
+set upper [$block findInst u_upper]
+if {$upper eq "NULL"} { error "no partition instance u_upper in [$block getName]" }
+set outputs 0
+set misses 0
+foreach iterm [$upper getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        puts "FAIL isolation: partition output $pin is not connected"
+        incr misses
+        continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+        if {$other ne $iterm} { lappend loads $other }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+        puts "FAIL isolation: partition output $pin drives [llength $loads] cell pins and [llength [$net getBTerms]] ports"
+        incr misses
+        continue
+    }
+    set load [[lindex $loads 0] getInst]
+    set master [[$load getMaster] getName]
+    if {![string match "u_clamp*" [$load getName]] || ![string match "AND2*" $master]} {
+        puts "FAIL isolation: partition output $pin drives [$load getName] ($master), not a clamp"
+        incr misses
+        continue
+    }
+    lassign [$iterm getAvgXY] ok px py
+    set box [$load getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $px) + abs(([$box yMin] + [$box yMax]) / 2.0 - $py)) / [$block getDbUnitsPerMicron]}]
+    if {$distance > 10.0} {
+        puts "FAIL isolation: partition output $pin has its clamp [$load getName] [format %.1f $distance] um away"
+        incr misses
+    }
+}
+if {!$outputs} { error "the partition instance has no output" }
+if {$misses} { error "$misses of $outputs partition outputs do not drive a clamp at the pin alone" }
+puts "$outputs partition outputs, each driving its clamp alone within 10 um"
 
 set clamps {}
 set enable_pin [dict create]
