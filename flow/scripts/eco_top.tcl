@@ -312,8 +312,37 @@ proc clamp_at_partition_pins {} {
         $clamp setPlacementStatus PLACED
         incr moved
     }
+    # The clamps' enable nets (the leaves of the isolation enable's buffer
+    # tree) are made anew for the same reason: kept, they read their
+    # extracted routes to the clamps' old places, and run R24's first ECO
+    # route left 88 enable pins over the slew limit (up to 0.411 ns at SS)
+    set remade 0
+    set done [dict create]
+    foreach pair $pairs {
+        set clamp [lindex $pair 1]
+        foreach other [$clamp getITerms] {
+            if {![$other isInputSignal]} continue
+            set net [$other getNet]
+            if {$net eq "NULL" || [$net isDoNotTouch] || [dict exists $done [$net getName]]} continue
+            if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+            set fresh [odb::dbNet_create [block] clamp_enable_$remade]
+            if {$fresh eq "NULL"} { error "net clamp_enable_$remade exists" }
+            dict set done [$net getName] 1
+            foreach term [$net getITerms] {
+                $term disconnect
+                $term connect $fresh
+            }
+            foreach term [$net getBTerms] {
+                $term disconnect
+                $term connect $fresh
+            }
+            odb::dbNet_destroy $net
+            dict set done clamp_enable_$remade 1
+            incr remade
+        }
+    }
     puts "partition outputs: [llength $pairs], buffers removed before their clamps:\
-          $removed, clamps moved to the pins: $moved"
+          $removed, clamps moved to the pins: $moved, enable nets made anew: $remade"
 }
 
 proc repair_layers {} {
