@@ -103,6 +103,90 @@ set slvt_room [expr {int(0.27 * $cell_count) - $slvt_count}]
 puts "cells $cell_count, SLVT $slvt_count, room for [expr {max($slvt_room, 0)}] more"
 
 # -----------------------------------------------------------------------------
+# Slew
+# -----------------------------------------------------------------------------
+
+# The top's ECO repairs slew on global-route estimates before it routes every
+# net again, and the route can take a longer way than the estimate: run R25
+# left 7 drivers of partition inputs up to 68 ps over the 0.32 ns limit on
+# the extracted routes. Each driver of a pin over the limit, at either
+# corner, takes the first faster flavour that brings the pin within it, or
+# else the fastest usable one, so long as hold stays above its floor and
+# setup gets no worse. A pin that no flavour brings within the limit stays
+# in the report after the swaps.
+# Targets of the swaps below (the setup target is explained under Setup)
+set setup_target 8e-12
+set hold_target  3e-12
+
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+([\d.]+)\s+[\d.]+\s+-[\d.]+} $line -> name limit]} continue
+        lappend found [list $name $limit]
+    }
+    return $found
+}
+
+proc slew_driver {pin} {
+    if {[get_property $pin direction] eq "output"} {
+        return [get_cells -of_objects $pin]
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} { return "" }
+    return [get_cells -of_objects $driver]
+}
+
+set hold_floor_slew [expr {min([hold_slack], $hold_target)}]
+set setup_floor_slew [expr {min([setup_slack], $setup_target)}]
+set swaps 0
+foreach item [slew_violators] {
+    lassign $item name limit
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        puts "slew swap: $name is not a cell pin, left as it is"
+        continue
+    }
+    set inst [slew_driver $pin]
+    if {$inst eq ""} {
+        puts "slew swap: $name has no single cell driver, left as it is"
+        continue
+    }
+    set master [get_property $inst ref_name]
+    set flavour [flavour_of $master]
+    if {$flavour eq ""} {
+        puts "slew swap: [get_full_name $inst] ($master) has no other flavour, left as it is"
+        continue
+    }
+    lassign $flavour base vt
+    set before [get_property $pin slew_max]
+    set best {}
+    foreach next [dict get {R {L SL} L {SL} SL {}} $vt] {
+        if {![usable $base$next] || ($next eq "SL" && $slvt_room <= 0)} continue
+        swap $inst $base$next
+        set ok [expr {[hold_slack] >= $hold_floor_slew && [setup_slack] >= $setup_floor_slew - 1e-15}]
+        set slew [get_property $pin slew_max]
+        swap $inst $master
+        if {!$ok} continue
+        set best [list $inst $base$next $slew]
+        if {$slew <= $limit} break
+    }
+    if {$best eq ""} {
+        puts "slew swap: no flavour of [get_full_name $inst] keeps hold and setup, $name left at [format %.1f $before] ps"
+        continue
+    }
+    lassign $best inst next slew
+    swap $inst $next
+    if {[string match *_SL $next]} { incr slvt_room -1 }
+    incr swaps
+    puts "slew swap [get_full_name $inst] to $next, $name [format %.1f $before] to [format %.1f $slew] ps (limit $limit)"
+}
+puts "slew swaps: $swaps"
+set slew_count [sta::max_slew_violation_count]
+
+# -----------------------------------------------------------------------------
 # Setup
 # -----------------------------------------------------------------------------
 
@@ -112,8 +196,6 @@ puts "cells $cell_count, SLVT $slvt_count, room for [expr {max($slvt_room, 0)}] 
 # no worse. Paths and their cells are read before any slack query, which
 # frees them. Input and output paths read about 3 ps worse in sign-off than
 # here, hence the target.
-set setup_target 8e-12
-set hold_target  3e-12
 set hold_floor [expr {min([hold_slack], $hold_target)}]
 set swaps 0
 for {set round 0} {$round < 20 && [setup_slack] < $setup_target} {incr round} {
@@ -182,7 +264,8 @@ for {set round 0} {$round < 100 && [hold_slack] < $hold_target} {incr round} {
         if {$next eq "" || ![usable $base$next]} continue
         swap $inst $base$next
         set gain [expr {[hold_slack] - $base_hold}]
-        if {[setup_slack] >= $setup_floor && [setup_tns] >= $base_tns && $gain > $best_gain} {
+        if {[setup_slack] >= $setup_floor && [setup_tns] >= $base_tns && $gain > $best_gain
+                && [sta::max_slew_violation_count] <= $slew_count} {
             set best [list $inst $base$next]
             set best_gain $gain
         }
@@ -200,6 +283,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "slew violations [sta::max_slew_violation_count]"
+report_check_types -max_slew -violators
 
 set handle [open $swap_list w]
 foreach inst [[block] getInsts] {

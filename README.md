@@ -180,9 +180,10 @@ slew, swap and final, each saving its database under build/flow/LEVEL. The
 slew stage gives each net with a load within 10% of the slew limit, on the
 routed database's extraction, a buffer halfway to those loads and routes
 only the changed nets; the top skips it for now. The swap stage
-trades cells on the worst setup paths for a faster Vt flavour, and on the
-worst hold paths for a slower one, on the routed database's extracted
-parasitics; the flavours share footprint and pins, so no wire changes. A stage runs again
+trades the driver of each pin over the slew limit and cells on the worst
+setup paths for a faster Vt flavour, and cells on the worst hold paths for a
+slower one, on the routed database's extracted parasitics; the flavours
+share footprint and pins, so no wire changes. A stage runs again
 when the content of its scripts or constraints changes (content signatures
 in build/flow/sig). Results go to build/, which is meant to be a link to a
 folder under /var/cache and is never committed. Detailed routing repeats
