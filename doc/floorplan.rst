@@ -363,9 +363,12 @@ and routes only the nets that changed, because the resizer's own wire
 estimate saw long detoured nets within the limit. The top skips the slew
 stage for now (``SLEW_SKIP_ferret_drs``), because its detailed route stopped
 on a pin that had lost its access points (DRT-1231). The swap stage then
-trades cells on paths below 8 ps of setup for a faster Vt flavour and on
-paths below 3 ps of hold for a slower one, which changes no wire, with the
-SLVT share held under 27%. Fill and decap cells are inserted after routing, the layout is
+trades the driver of each pin over the slew limit, and cells on paths below
+8 ps of setup, for a faster Vt flavour, and cells on paths below 3 ps of
+hold for a slower one, which changes no wire, with the SLVT share held
+under 27%. A driver whose fastest flavour still leaves its pin over the
+limit stays in the stage's report; it needs a larger cell, whose pins must
+be routed again. Fill and decap cells are inserted after routing, the layout is
 extracted with the kit's rules (one set for every corner), and the GDS is
 merged by KLayout from the DEF. The partition's LEF comes from its placed
 database, which already obstructs every routing layer, and its Liberty views

@@ -70,6 +70,12 @@ R22   51f1006  top        eco      -2.4        -0.004       +4.4         --     
 R22   51f1006  partition  final    +4.7        0            +10.2        0          0         48    1,535
 R22   51f1006  top        final    +8.4        0            +4.3         0          0         48    11,934
 R23   51f1006  top        final    +11.0       0            +3.5         0          0         48    --
+R24   51f1006  top        eco      +3.5        0            -2.4         --         0         48    --
+R24   51f1006  partition  final    +4.7        0            +10.2        0          0         48    1,535
+R25   51f1006  top        eco      -2.0        -0.002       -3.7         --         0         48    --
+R25   51f1006  partition  final    +4.7        0            +10.2        0          0         48    1,535
+R25   51f1006  top        final    +9.6        0            +4.1         0          0         48    11,950
+R26   51f1006  top        final    +9.6        0            +4.1         0          0         48    11,950
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -170,3 +176,18 @@ setup -5.1 ps before and +11.0 ps after 5 Vt swaps, hold +3.5 ps, and no
 pin over the slew limit at SS or FF, against 2 in run R22. The top's final
 stage and GDS then ran by make, and ``signoff run`` without --record at
 commit ed0d48f (runs/r21_r22_top_eco.rst).
+
+Runs R24 to R26 put the partition's isolation clamps at its pins in the
+top's ECO (runs/r24_r25_clamps.rst). Run R24 is ``make signoff`` in a
+fresh clone of commit aa377c6 whose checkout moved to commits f6a98b5 and
+009c2d8 before the top's ECO; its ECO row is the swap stage's report of
+its second pass, before swaps. The partition's sign-off read PASS, and the
+machine was shut down during the top's sign-off run, so run R24 has no top
+final row. Run R25 is ``make signoff`` in a fresh clone of commit 009c2d8,
+end to end (03:41 to 07:25): the top read SIGNOFF FAIL, failed electrical
+on 7 slew pins, with ir open. Run R26 took run R25's build folder through
+the swap stage of commit 5f15395, which swaps the Vt of drivers over the
+slew limit, the final stages, both levels' sign-off runs and the own
+checks. ferret_drs_routed.png is run R26's final layout, made by
+scripts/layout_picture.py; ferret_upper_routed.png, made again from run
+R26's partition, did not change.

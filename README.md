@@ -15,113 +15,124 @@ switched rail VDD_Q.
 
 ![Routed top level](runs/ferret_drs_routed.png)
 
-The picture shows the routed top level `ferret_drs` of run R22 (made by
+The picture shows the routed top level `ferret_drs` of run R26 (made by
 scripts/layout_picture.py from its final DEF, with the partition drawn from
 its LEF): the always-on logic on the west, the link and cursor macro columns
 in the middle, and the partition `ferret_upper` on the east under the top's
-M7 to M9 grid. The routed partition of runs R18 to R22 (one layout) is in
+M7 to M9 grid. The routed partition of runs R18 to R26 (one layout) is in
 runs/ferret_upper_routed.png.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. They come from run R22 (runs/r21_r22_top_eco.rst): the top's ECO
-(flow/scripts/eco_top.tcl, its four sessions run outside make at 8 threads)
-on the routed top of run R21, then `make signoff`'s remaining targets at
-commit 8d9101e on a copy of run R21's build folder. Run R21 is `make
-signoff` from a clean checkout of commit ca41f45 (RTL of commit 51f1006,
-the top's synthesis of commit 0e7b3cb), end to end. The top's setup, hold
-and slew rows come from run R23: the ECO of commit 2429842 (which adds a
-buffer on the test_mode port) run by make at 12 threads on another copy of
-run R21's build folder, then the top's final stage and a `signoff run`
-without --record at commit ed0d48f (runs/runs.rst). Every slack through a
-macro is an estimate, because the SRAM views are typical only.
+figures (runs/r24_r25_clamps.rst). Run R25 is `make signoff` from a clean
+checkout of commit 009c2d8 (RTL of commit 51f1006), end to end, with the
+top's ECO that puts each isolation clamp at its partition pin. Run R26 takes
+run R25's build folder through the swap stage of commit 5f15395, which also
+swaps the Vt of drivers over the slew limit, and then the final stages, both
+levels' `signoff run --record` and the own checks; nothing before the swap
+stage ran again, and the partition's layout did not change. Figures are
+run R26's unless a row says otherwise. Every slack through a macro is an
+estimate, because the SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Requests per cycle (8 or more active queues) | 1.0 | 1.0 | bench workload run |
 | Cycles between visit starts | 2.0 at most | 2.0 | bench visit_rate run |
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
-| Setup, partition, every mode and corner | no negative slack | +4.7 ps at SS | sign-off, run R22 |
-| Hold, partition, every mode and corner | no negative slack | +10.2 ps | sign-off, run R22 |
-| Setup, top, every mode and corner | no negative slack | +11.0 ps (run R22: +8.4 ps; run R21 without the ECO: -32.3 ps) | sign-off, run R23 |
-| Hold, top, every mode and corner | no negative slack | +3.5 ps at FF (run R22: +4.3 ps; run R21: -5.4 ps at FF in shift) | sign-off, run R23 |
-| Setup and hold, flat across both levels | no negative slack | setup -19.2 ps at SS in func (23 endpoints, the partition's cursor and link data into the top; miss, not on the pending list as the flat script is the project's own); the other eight mode and corner pairs pass; hold passes everywhere (+4.3 ps at FF). Run R21: setup -58.7 ps, hold -23.4 ps | `make flat-timing`, run R22 |
-| Routed design rules, partition | clean | clean (router, rules and the DRC deck) | sign-off, run R22 |
-| Routed design rules, top | clean | clean (router, rules and the DRC deck on 120 of 600 windows) | sign-off, run R22 |
-| Slew, capacitance and fanout | within limits | within limits at both levels (top, run R22: 2 pins over on the unbuffered test_mode net; run R21: 13 pins) | sign-off, runs R22 and R23 |
-| Static IR drop, partition share | 0.4% | 0.333% VDD, 0.333% VSS | sign-off, run R22 |
-| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.99%, VSS 2.56% (open, listed with a 'tool:' reason, tried again in runs R21 and R22); own stand-in `make ir-distributed`: top 0.228% and 0.909%, summed with the partition 0.561% and 1.242% at peak, 0.701% and 1.553% at 1.25 times (pass); `make ir-sum` on sign-off's figures fails | sign-off run R22, `make ir-distributed` |
+| Setup, partition, every mode and corner | no negative slack | +4.7 ps at SS | sign-off, run R26 |
+| Hold, partition, every mode and corner | no negative slack | +10.2 ps | sign-off, run R26 |
+| Setup, top, every mode and corner | no negative slack | +9.6 ps at SS (run R25 the same; run R21 without the ECO: -32.3 ps) | sign-off, run R26 |
+| Hold, top, every mode and corner | no negative slack | +4.1 ps at FF (run R25 the same; run R21: -5.4 ps at FF in shift) | sign-off, run R26 |
+| Setup and hold, flat across both levels | no negative slack | setup -4.5 ps at SS in func (3 endpoints, TNS -6.2 ps: the partition's link data from `u_upper/g_link[0].u_bank/match[1]` through the top's 28-load broadcast buffer into `u_tenant_lists/head_shadow[*][6]`; miss, not on the pending list as the flat script is the project's own); the other eight mode and corner pairs pass; hold passes everywhere (+4.1 ps at FF). Run R22: setup -19.2 ps on 23 endpoints | `make flat-timing`, run R26 |
+| Routed design rules, partition | clean | clean (router, rules and the DRC deck) | sign-off, run R26 |
+| Routed design rules, top | clean | clean (router, rules and the DRC deck on 120 of 600 windows) | sign-off, run R26 |
+| Slew, capacitance and fanout | within limits | partition within limits; top 1 pin over at SS in func, func_qoff and shift (place19404/Y 0.3325 ns against 0.32; open, on its pending row); run R25: 7 pins, worst 0.3875 ns | sign-off, runs R25 and R26 |
+| Static IR drop, partition share | 0.4% | 0.333% VDD, 0.333% VSS | sign-off, run R26 |
+| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off: top VDD_Q 2.99%, VSS 2.56% (open, listed with a 'tool:' reason, tried again in runs R25 and R26); own stand-in `make ir-distributed`: top 0.228% and 0.922%, summed with the partition 0.561% and 1.255% at peak, 0.701% and 1.569% at 1.25 times (pass); `make ir-sum` on sign-off's figures fails | sign-off run R26, `make ir-distributed` |
 | Placed cells, both levels | about 50,000 | 117,332 with ties and buffers at placement (miss) | run R6, 48 tenants |
-| SLVT share | 28% of cells at most | 20.8% partition, 21.5% top, 21.4% together | `make check-slvt`, run R22 |
+| SLVT share | 28% of cells at most | 20.8% partition, 21.5% top, 21.4% together | `make check-slvt`, run R26 |
 | Mutants caught (sign-off bar 85% of 30) | 26 of 30 | partition 26; top 27 (control draw 19 of 20) | sign-off, runs R21 and R22 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make ci` |
-| Scan shift through every chain | passes | passes on the final netlists (20 chains at the top, longest 644, the partition's 2 of 505 among them; pm_q_on_req high through shift and capture) | `make check-scan`, run R22 |
-| Four-state and domain-off runs | nothing unknown after reset or past the clamps | both pass on the final netlists | `make check-xprop`, `make check-domain-off`, run R22 |
+| Scan shift through every chain | passes | passes on the final netlists (20 chains at the top, longest 644, the partition's 2 of 505 among them; pm_q_on_req high through shift and capture) | `make check-scan`, run R26 |
+| Four-state and domain-off runs | nothing unknown after reset or past the clamps | both pass on the final netlists, with every one of the 334 partition outputs driving its clamp alone within 10 um | `make check-xprop`, `make check-domain-off`, run R26 |
 
 ## Status
 
 The partition `ferret_upper` is signed off: its full `signoff run --record`
-read SIGNOFF PASS with 27 checks in runs R21 and R22. The top is not. Its
-run R22 read SIGNOFF FAIL with 26 checks passed: slack failed only because
-the pending rows for setup and for shift-mode hold, made for run R18's
-misses, had nothing left to fail (setup +8.4 ps, hold +4.3 ps in every mode
-and corner); commit ed0d48f removes those rows, and the top's sign-off has
-not been run with the new list. Electrical and ir were open on their pending
-rows. runs/signoff.csv holds the figures of run R22.
+read SIGNOFF PASS with 27 checks in runs R25 and R26, as in runs R21 and
+R22. The top is not. Its run R26 read SIGNOFF FAIL with 27 checks passed:
+electrical failed on one pin over the slew limit, which no pending row
+named at the time, and ir was open on its 'tool:' row. Slack passed in
+every mode and corner (setup +9.6 ps, hold +4.1 ps). The pending list of
+this commit adds a row for that pin, so that with it the top's open checks
+are electrical and ir. runs/signoff.csv holds run R26's figures.
 
-Run R23 took the ECO of commit 2429842, which also buffers the test_mode
-port, through make from run R21's routed top, and ran the top's sign-off
-without --record at commit ed0d48f. Its slack (setup +11.0 ps, hold +3.5
-ps) and electrical checks passed in every mode and corner; electrical
-failed only on its pending row, which had nothing left to fail and is now
-removed. Its verdict read SIGNOFF FAIL with 27 checks passed:
-failed electrical (that pending row only) and record (the sign-off run
-compared the clone's runs/signoff.csv, which still held run R21's setup of
--32.3 ps, against +11.0 ps; runs/signoff.csv now holds run R22's +8.4 ps),
-open ir. With the pending list and figures of this commit, the top's
-remaining open check is ir, on its 'tool:' row; a recorded full run has
-not been made.
-
-The top's ECO (flow/scripts/eco_top.tcl, from commit 86f49cb) closed its
-timing. The partition's clock gate hung on a leaf of the register tree, so
-the partition's clock pin came about 150 ps after the top's registers and
-its link read data missed setup into the tenant lists by 68 ps once
-routed. The ECO moves the gate's clock pin two buffer levels up the tree
-(74 ps earlier at SS), which the paths out of the partition gain and the
-paths into it, with 93 ps and more to spare, give up; then it repairs func,
-shift and func_qoff in sessions of their own and routes every net again.
+The top's ECO (flow/scripts/eco_top.tcl) closes its timing. It moves the
+partition's clock gate two buffer levels up the register tree (74 ps
+earlier at SS; runs/r21_r22_top_eco.rst), repairs func, shift and
+func_qoff in sessions of their own and routes every net again. From commit
+f6a98b5 it also puts each of the 334 isolation clamps of the partition's
+outputs at its pin (runs/r24_r25_clamps.rst). Placement had left the
+clamps up to 136 um away with 159 buffers between pins and clamps: those
+buffers are always-on cells whose inputs float while VDD_Q is off, which
+the power intent does not allow, and the long unclamped wires were why the
+partition's timing views read the cursor and link data about 28 ps better
+than flat timing. This weakness was found by reasoning over the layout, not
+by a check; the four-state and domain-off checks now fail unless each
+partition output drives its clamp alone within 10 um (commit 19ff965).
+Flat setup went from -19.2 ps (run R22) to -4.5 ps (runs R25 and R26, 3 endpoints).
 
 What is open at the top, by class:
 
-- Electrical: closed in run R23 (see above); its pending row is removed.
+- Electrical: one pin over the 0.32 ns slew limit at SS, place19404/Y at
+  0.3325 ns, a BUFx2 in SLVT driving the partition input
+  `cursor_write_data[124]` over 117 um. Run R25 read 7 such pins after the
+  ECO's route of every net took longer ways than the first route that the
+  ECO repaired on; the swap stage of commit 5f15395 mended 6 by Vt. The
+  last needs a larger buffer and a route of its two nets, which is the
+  top's slew stage; that stage stays skipped since its detailed route
+  stopped with DRT-1231 in run R18.
 - IR at the top. Sign-off lets a hardened block's current in at one node
   of each supply pin, the middle of each of the partition's seven 182 um M7
   straps, so the whole current runs along up to 5.5 um of 0.544 um strap.
   The pending row's reason starts with 'tool:' (signoff 1.6d read the same
-  2.99% and 2.56% in runs R15 to R22), and `make ir-distributed` stands
+  2.99% and 2.56% in runs R15 to R26), and `make ir-distributed` stands
   in: it lets the current in every 5.4 um, where the partition's own M6
   straps feed its M7 straps.
-- Flat timing (own check): setup -19.2 ps at SS in func, on 23 endpoints
-  of the partition's cursor and link data into the top, which the
-  partition's Liberty views read about 27 ps better than flat timing does.
+- Flat timing (own check): setup -4.5 ps at SS in func on 3 endpoints,
+  the partition's link data from `u_upper/g_link[0].u_bank/match[1]`
+  into `u_tenant_lists/head_shadow[*][6]`; the views read those endpoints
+  at +9.6 ps or better, so at least 14 ps better than flat timing. The
+  clamp now stands at the partition's port buffer, and the rest of the
+  path is the top's 28-load broadcast of the link data (157 ps to the
+  output of the gate at its farthest load).
 - Size: 117,332 placed cells against about 50,000, at 48 tenants.
-- The top's full sign-off with the new pending list, and a clean `make
-  signoff` at the current commit, which routes the ECO at 12 threads.
+- Flow: placement still inserts the buffers between the partition's pins
+  and their clamps, and only the ECO removes them; the clamp nets should be
+  do-not-touch and the clamps placed at their pins from the floorplan on.
+  The ECO did not repeat run R24's repair to the cell in run R25 (115
+  against 119 repaired nets), and the cause was not found.
+- Runs: run R26 is not a clean `make signoff` at one commit: it took run
+  R25's build folder (commit 009c2d8) through the stages that commit
+  5f15395 changed. The partition's layout is identical in content to run
+  R25's; its GDS and SPEF differ only in their date stamps, and its
+  sign-off was run again on them.
 
-Closed in run R22: the top's setup and hold in every mode and corner, and
-flat hold. Closed in run R21: the top's mutants check in a full run (27 of
-30). Closed in run R18: the rtl check at the top (12 of 34,059 compare
-points, all in u_visit.deficit, rest on 20,000 random cycles rather than
-a proof), the partition's slew pins, and the own checks' four-state, scan
-and domain-off runs.
+Closed in run R25: a clean `make signoff` with the ECO routed at 12
+threads, and the clamps at the pins with the new isolation rule. Closed in
+run R22: the top's setup and hold in every mode and corner, and flat hold.
+Closed in run R21: the top's mutants check in a full run (27 of 30).
+Closed in run R18: the rtl check at the top (12 of 34,059 compare points,
+all in u_visit.deficit, rest on 20,000 random cycles rather than a proof),
+the partition's slew pins, and the own checks' four-state, scan and
+domain-off runs.
 
-The next work, in this order: a clean `make signoff` at the current commit,
-which records the top's sign-off with the ECO and the new pending list and
-runs the own checks on run R23's kind of layout; flat setup on the
-partition's output paths, which the partition's views read better than
-flat timing does; the slew stage at the top past DRT-1231, which run R23
-did not need.
+The next work, in this order: the top's slew stage past DRT-1231 (destroy
+the wires of the nets whose pins lose access as well, and route again),
+which mends the last slew pin; clamp placement and do-not-touch clamp nets
+in the main flow; flat setup on the link data's broadcast into the tenant lists; a clean `make signoff` at the commit that
+carries them.
 
 ## RTL freeze
 
