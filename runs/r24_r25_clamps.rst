@@ -168,8 +168,10 @@ out (read from the figures, not from the tool's documentation). The partition's 
 and the top's second run read SIGNOFF FAIL with 27 checks passed: failed
 electrical (place19404/Y 0.3325 ns at SS in func, func_qoff and shift), open
 ir (VDD_Q 2.9866%, VSS 2.5624%), levels passed, setup +9.6 ps, hold +4.1 ps,
-power 90.43 mW. The pending list gains a row for the slew pin after that
-run.
+power 90.43 mW. The pending list gained a row for the slew pin after that
+run, and a third top run on the same layout at commit 1ef349f read SIGNOFF
+OPEN with 27 checks passed, electrical and ir open on their rows, and the
+same figures.
 
 Own checks. Flat timing failed only in func at SS, with run R25's figures
 (setup -4.5 ps on 3 endpoints, TNS -6.2 ps; hold +4.1 ps at FF), since the

@@ -64,9 +64,11 @@ read SIGNOFF PASS with 27 checks in runs R25 and R26, as in runs R21 and
 R22. The top is not. Its run R26 read SIGNOFF FAIL with 27 checks passed:
 electrical failed on one pin over the slew limit, which no pending row
 named at the time, and ir was open on its 'tool:' row. Slack passed in
-every mode and corner (setup +9.6 ps, hold +4.1 ps). The pending list of
-this commit adds a row for that pin, so that with it the top's open checks
-are electrical and ir. runs/signoff.csv holds run R26's figures.
+every mode and corner (setup +9.6 ps, hold +4.1 ps). The pending list now
+has a row for that pin, and the top's `signoff run --record` on run R26's
+layout at commit 1ef349f, which carries it, read SIGNOFF OPEN with 27
+checks passed and electrical and ir open on their rows. runs/signoff.csv
+holds run R26's figures, which that run repeated.
 
 The top's ECO (flow/scripts/eco_top.tcl) closes its timing. It moves the
 partition's clock gate two buffer levels up the register tree (74 ps
