@@ -85,3 +85,13 @@ max    = 2.0
 [[goal]]
 figure = "bench_doorbell_latency_cycles"
 max    = 11
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# 52% utilization at about 3:2 with the partition included: die 298.188 x
+# 199.530 um from the frozen RTL's synthesized area.
+[[goal]]
+figure = "die_area_um2"
+max    = 59500

@@ -33,3 +33,12 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# The switched region of the top's outline: 73.548 x 182.250 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 13405
