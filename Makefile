@@ -65,22 +65,15 @@ export SCAN_EXCLUDE = */pm_request*
 # CI places without timing weights to keep within its time
 export GLOBAL_TIMING_DRIVEN ?= 1
 
-# ECO_SKIP=1 passes a routed database on to the slew stage unchanged, where
-# the time for the ECO's second detailed route is not at hand. The ECO
-# routes every net again, about as long as the first detailed route (42 min
-# at the top at 12 threads in run R20). The top's ECO repairs func, shift
-# and func_qoff in sessions of their own and moves the partition's clock
-# gate up the tree (flow/scripts/eco_top.tcl). The slew and swap stages
-# that follow keep the routing.
+# ECO_SKIP=1 passes a routed database on to the slew stage unchanged. The
+# top's ECO repairs func, shift and func_qoff in sessions of their own and
+# routes only the nets that they changed (flow/scripts/eco_top.tcl).
 ECO_SKIP ?=
 ECO_SKIP_ferret_drs ?=
 
-# SLEW_SKIP=1 passes the ECO's database on to the swap stage unchanged. The
-# top skips the slew stage by default until its detailed route handles pins
-# that lose their access points: in run R18 it stopped in its third
-# iteration with DRT-1231 on a scan flop's SE pin next to the new cells.
+# SLEW_SKIP=1 passes the ECO's database on to the swap stage unchanged
 SLEW_SKIP ?=
-SLEW_SKIP_ferret_drs ?= 1
+SLEW_SKIP_ferret_drs ?=
 
 # -----------------------------------------------------------------------------
 # Content signatures
@@ -107,6 +100,17 @@ STAGE_DEPS = $(call sigs,flow/scripts/setup.tcl flow/floorplan_settings.tcl)
 define run_stage
 	@mkdir -p $(1)/logs
 	$(2) $(OPENROAD) $(3) 2>&1 | tee $(1)/logs/$(4).log
+endef
+
+# A routing stage whose detailed route stops on a pin without access points
+# (DRT-1231) names the pin's net for the next attempt, which routes it too
+define route_stage
+	@mkdir -p $(1)/logs
+	for attempt in 1 2 3; do \
+	    log=$(1)/logs/$(4)$$( [ $$attempt = 1 ] || echo _$$attempt ).log; \
+	    $(2) $(OPENROAD) $(3) 2>&1 | tee $$log && exit 0; \
+	    grep -q "DRT-1231" $$log || exit 1; \
+	done; exit 1
 endef
 
 # -----------------------------------------------------------------------------
@@ -153,7 +157,7 @@ define eco_top
 	$(call run_stage,$(1),$(2) ECO_PHASE=func,flow/scripts/eco_top.tcl,eco_func)
 	$(foreach mode,$(ECO_MODES),$(call run_stage,$(1),$(2) ECO_PHASE=mode ECO_MODE=$(mode),flow/scripts/eco_top.tcl,eco_$(mode))
 	)
-	$(call run_stage,$(1),$(2) ECO_PHASE=route,flow/scripts/eco_top.tcl,eco_route)
+	$(call route_stage,$(1),$(2) ECO_PHASE=route,flow/scripts/eco_top.tcl,eco_route)
 endef
 
 # $(1) level folder, $(2) environment, $(3) functional SDC, $(4) shift SDC,
@@ -177,7 +181,7 @@ $(1)/eco.odb: $(1)/routed.odb $(call sigs,$(if $(filter ferret_drs,$(notdir $(1)
 
 $(1)/slew.odb: $(1)/eco.odb $(call sigs,flow/scripts/slew.tcl $(3))
 	$$(if $$(or $$(SLEW_SKIP),$$(SLEW_SKIP_$(notdir $(1)))),cp $$< $$@,$$(call run_stage,$(1),$(2),flow/scripts/slew.tcl,slew))
-	$$(if $$(or $$(SLEW_SKIP),$$(SLEW_SKIP_$(notdir $(1)))),,$$(call run_stage,$(1),$(2) SLEW_APPLY=1,flow/scripts/slew.tcl,slew_apply))
+	$$(if $$(or $$(SLEW_SKIP),$$(SLEW_SKIP_$(notdir $(1)))),,$$(call route_stage,$(1),$(2) SLEW_APPLY=1,flow/scripts/slew.tcl,slew_apply))
 
 $(1)/swap.odb: $(1)/slew.odb $(call sigs,flow/scripts/swap.tcl $(3))
 	$$(call run_stage,$(1),$(2),flow/scripts/swap.tcl,swap)

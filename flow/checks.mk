@@ -223,16 +223,16 @@ check-slvt-bad:
 # Floorplan check: chains and bumps
 # -----------------------------------------------------------------------------
 
-# The chain and bump rules on a stitched top of their own, since the
-# floorplan bad case has no partition and no chains
+# The chain, bump and clamp rules on a stitched top of their own, since the
+# floorplan bad case has no partition, no clamps and no chains
 .PHONY: check-floorplan-chains-bad
 check-floorplan-chains-bad:
 	@mkdir -p $(CHECKS_DIR)
 	@! LEVEL=ferret_drs DESIGN=tests/cases/floorplan_chains_bad.def CASE_LEFS=tests/cases/floorplan_bad_partition.lef \
 	    CHAINS=tests/cases/scan_chains_bad.json BUMPS=tests/cases/bumps_bad.csv \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan_chains_bad.log 2>&1
-	@for rule in chain chain_domain chain_length chain_exclude chain_sync bump bump_pitch bump_supply bump_strap; do \
+	@for rule in chain chain_domain chain_length chain_exclude chain_sync bump bump_pitch bump_supply bump_strap clamp; do \
 	    grep -q "^FAIL $$rule:" $(CHECKS_DIR)/floorplan_chains_bad.log \
 	        || { echo "check-floorplan-chains-bad: FAIL (no $$rule failure)"; exit 1; }; \
 	done
-	@echo "check-floorplan-chains-bad: PASS (every chain and bump rule fails on the bad case)"
+	@echo "check-floorplan-chains-bad: PASS (every chain, bump and clamp rule fails on the bad case)"

@@ -241,6 +241,56 @@ if {[file extension $design] ne ".def"} {
 }
 
 # -----------------------------------------------------------------------------
+# Isolation clamps
+# -----------------------------------------------------------------------------
+
+# Each partition output drives its clamp alone, within clamp_reach of the
+# pin, on a do-not-touch net, so that no always-on cell sees a floating input
+# while VDD_Q is off
+set clamp_reach 10.0
+if {$level eq "ferret_drs"} {
+    set partition ""
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $upper_master} { set partition $inst }
+    }
+    set clamped 0
+    if {$partition eq ""} {
+        fail clamp "no partition instance, so no clamp can be checked"
+    } else {
+        foreach iterm [$partition getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} { fail clamp "partition output $pin is not connected"; continue }
+            set loads {}
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} { lappend loads $other }
+            }
+            set clamp [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+            if {$clamp eq "" || [llength [$net getBTerms]] || ![string match u_clamp_* [plain [$clamp getName]]]
+                    || ![string match AND2* [[$clamp getMaster] getName]]} {
+                fail clamp "partition output $pin drives [llength $loads] loads, not its clamp alone"
+                continue
+            }
+            lassign [$iterm getAvgXY] ok px py
+            lassign [[lindex $loads 0] getAvgXY] ok cx cy
+            set distance [microns [expr {abs($px - $cx) + abs($py - $cy)}]]
+            if {$distance > $clamp_reach} {
+                fail clamp [format "clamp %s stands %.1f um from partition output %s" [plain [$clamp getName]] $distance $pin]
+                continue
+            }
+            if {[file extension $design] ne ".def" && ![$net isDoNotTouch]} {
+                fail clamp "net [$net getName] from partition output $pin is not do-not-touch"
+                continue
+            }
+            incr clamped
+        }
+        if {!$clamped} { fail clamp "no partition output drives a clamp" }
+        puts "partition outputs clamped within $clamp_reach um: $clamped"
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 

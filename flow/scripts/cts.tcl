@@ -37,20 +37,48 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 # A hardened block's clock gate stands beside the block's clock pin, so that
 # the gate's weak output drives only a few microns. In run R12 it was placed
 # by its enable logic, 117 um from the pin, and drove it at up to 0.51 ns of
-# slew; the block's registers were clocked 194 ps after the top's.
+# slew. Buffers that the tree builder put between gate and pin go, as the
+# gate then drives the pin alone: with them, no gate was found here in run
+# R25 and the gate stayed on a leaf of the register tree.
 set clock_root [[[block] findBTerm core_clk] getNet]
 set block_gates {}
 foreach inst [[block] getInsts] {
     if {![string match "ICG*" [[$inst getMaster] getName]]} continue
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] && ![string match "fakeram*" [$master getName]]} {
-            lappend block_gates [list $inst $iterm]
+    set net [[$inst findITerm GCLK] getNet]
+    set chain {}
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
         }
+        if {[llength $loads] != 1} break
+        set load [lindex $loads 0]
+        set master [[$load getInst] getMaster]
+        if {[$master isBlock] && ![string match "fakeram*" [$master getName]]} {
+            if {[llength $chain]} {
+                $load disconnect
+                foreach link $chain {
+                    lassign $link buffer output
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $output
+                }
+                $load connect [[$inst findITerm GCLK] getNet]
+                puts "[$inst getName]: [llength $chain] tree buffers before [[$load getInst] getName] removed"
+            }
+            lappend block_gates [list $inst $load]
+            break
+        }
+        if {![string match "BUF*" [$master getName]]} break
+        set output [[$load getInst] findITerm Y]
+        lappend chain [list [$load getInst] [$output getNet]]
+        set net [$output getNet]
     }
 }
+# The gate drives the pin with about the clock slew that the block's timing
+# views assume at its clock port (44 ps at SS): an ICGx1 there gave 94 ps
 foreach entry $block_gates {
     lassign $entry gate block_pin
+    $gate swapMaster [find_master ICGx2_ASAP7_75t_R]
     lassign [$block_pin getAvgXY] found pin_x pin_y
     set first_row [lindex [[block] getRows] 0]
     set row_height [[$first_row getSite] getHeight]
@@ -111,15 +139,17 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# The block's registers are clocked about upper_insertion after its clock
-# pin: a mean of 177.8 ps at SS in the partition's final clock report of run
-# R12. Its clock gate takes its clock from the tree net that brings the pin
-# nearest to the top registers' mean arrival less that insertion, each
-# candidate measured with its load on the tree. The port net itself is no
-# candidate: the port's driver reached the gate at 0.36 ns of slew, and a
-# BUFx12 of the gate's own on it brought the pin 42 ps later than the
-# target, where the net after the port's first buffer came within 8 ps.
-set upper_insertion 177.8
+# The block's registers are clocked about 178 ps after its clock pin (run
+# R12), and its link read data leaves straight from the macros into the top's
+# tenant lists, while the top's paths into the block have room. Runs R25 and
+# R26 signed off in every mode with the pin 53 ps after the top's register
+# mean at SS (369.3 against 316.0 ps on run R26's final extraction), where a
+# pin 178 ps ahead of that mean, which balances the registers of both
+# levels, would cost the paths into the block about 150 ps. The gate takes
+# its clock from the tree net that brings the pin nearest to the register
+# mean plus upper_pin_lag, each candidate measured with its load on the
+# tree.
+set upper_pin_lag 53.0
 proc register_mean {} {
     set sum 0.0
     set count 0
@@ -134,7 +164,7 @@ proc register_mean {} {
 }
 if {[llength $block_gates] > 0} {
     estimate_parasitics -placement
-    set target [expr {[register_mean] - $upper_insertion}]
+    set target [expr {[register_mean] + $upper_pin_lag}]
     # Candidates are the nets of the core clock's tree buffers whose driver
     # output arrives before the target, found from the port down
     set candidates {}
@@ -151,7 +181,8 @@ if {[llength $block_gates] > 0} {
                 if {$child eq "NULL"} continue
                 set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
                 if {$arrival ne "" && $arrival < $target} {
-                    lappend candidates $child
+                    lassign [$buffer getLocation] x y
+                    lappend candidates [list $child $arrival $x $y]
                     lappend next $child
                 }
             }
@@ -164,13 +195,30 @@ if {[llength $block_gates] > 0} {
         set pin_name "[[$block_pin getInst] getName]/[[$block_pin getMTerm] getName]"
         set best {}
         set best_error {}
-        foreach net $candidates {
+
+        # The twelve taps within tap_reach of the gate that come nearest the
+        # target by the gate's present delay are measured, since each
+        # measure takes a new estimate. A tap further away adds a wire that
+        # the ranking does not see.
+        set gate_delay [expr {[get_property [get_pins $pin_name] arrival_max_rise]
+                              - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+        lassign [$gate getLocation] gate_x gate_y
+        set tap_reach [dbu 40.0]
+        set ranked {}
+        foreach entry $candidates {
+            lassign $entry net arrival x y
+            if {abs($x - $gate_x) + abs($y - $gate_y) > $tap_reach} continue
+            lappend ranked [list $net [expr {abs($arrival + $gate_delay - $target)}]]
+        }
+        set ranked [lsort -real -index 1 $ranked]
+        foreach entry [lrange $ranked 0 11] {
+            set net [lindex $entry 0]
             $clock_pin disconnect
             $clock_pin connect $net
             estimate_parasitics -placement
             # A tap loads its net, which can move the top's registers too
             set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-            set error [expr {abs($arrival - ([register_mean] - $upper_insertion))}]
+            set error [expr {abs($arrival - ([register_mean] + $upper_pin_lag))}]
             puts [format "  tap %s: %s at %.1f ps, %.1f ps from the target" [$net getName] $pin_name $arrival $error]
             if {$best eq "" || $error < $best_error} {
                 set best $net
@@ -182,10 +230,11 @@ if {[llength $block_gates] > 0} {
         $clock_pin connect $best
         estimate_parasitics -placement
         set mean [register_mean]
-        puts [format "%s clocked from %s: %s at %.1f ps, slew %.1f ps, target %.1f ps (register mean %.1f less %.1f)" \
+        puts [format "%s clocked from %s: %s at %.1f ps, slew %.1f ps, target %.1f ps (register mean %.1f plus %.1f)" \
             [$gate getName] [$best getName] $pin_name \
             [get_property [get_pins $pin_name] arrival_max_rise] \
-            [get_property [get_pins $pin_name] slew_max_rise] [expr {$mean - $upper_insertion}] $mean $upper_insertion]
+            [get_property [get_pins $pin_name] slew_max_rise] [expr {$mean + $upper_pin_lag}] $mean $upper_pin_lag]
+
     }
 }
 
@@ -213,7 +262,10 @@ report_tns
 join_region_groups
 detailed_placement -max_displacement {60 40}
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+# The resizer's pin swaps ignore do-not-touch nets and stopped on a clamp's
+# input (ODB-0373), so the top swaps no pins
+set pin_swap [expr {$level eq "ferret_drs" ? "-skip_pin_swap" : ""}]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp {*}$pin_swap
 repair_timing -hold -hold_margin 8 -allow_setup_violations
 join_region_groups
 detailed_placement -max_displacement {60 40}

@@ -72,6 +72,9 @@ global_connect
 # Ports get their buffers now, so that they are placed with the logic.
 remove_buffers
 buffer_ports
+if {$level eq "ferret_drs"} {
+    place_clamps_at_pins
+}
 
 if {$::env(GLOBAL_TIMING_DRIVEN)} {
     global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1

@@ -64,9 +64,13 @@ report_tns
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
     global_route -start_incremental
     # Routes after detailed routing run longer than the global ones: run R12's
-    # top left 27 pins over the 0.32 ns slew limit with no margin here
-    repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_last_gasp
+    # top left 27 pins over the 0.32 ns slew limit with no margin here, and
+    # run R25's 4 with a margin of 20%, among them the long cursor_write_data
+    # nets into the partition
+    set slew_margin [expr {$level eq "ferret_drs" ? 30 : 20}]
+    repair_design -slew_margin $slew_margin -cap_margin 10
+    set pin_swap [expr {$level eq "ferret_drs" ? "-skip_pin_swap" : ""}]
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_last_gasp {*}$pin_swap
     # Run R12's top kept +4.9 ps of hold here with a 10 ps margin and ended
     # at -0.6 ps at FF after detailed routing. With a 15 ps margin the top
     # found 2,712 endpoints to repair and had not finished after 25 minutes,

@@ -304,3 +304,267 @@ proc ports_matching {patterns {exclude {}}} {
     }
     return [lsort -dictionary $found]
 }
+
+# -----------------------------------------------------------------------------
+# Isolation clamps
+# -----------------------------------------------------------------------------
+
+# Each partition output and the clamp (an AND2 of ferret_iso_clamp) that it
+# drives alone
+proc partition_clamps {} {
+    set upper [[block] findInst u_upper]
+    if {$upper eq "NULL"} { error "no partition instance u_upper" }
+    set pairs {}
+    foreach iterm [$upper getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { error "partition output $pin is not connected" }
+        set loads {}
+        foreach other [$net getITerms] {
+            if {$other ne $iterm} { lappend loads $other }
+        }
+        set clamp [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]] || ![string match u_clamp_* [$clamp getName]]
+                || ![string match AND2* [[$clamp getMaster] getName]]} {
+            error "partition output $pin does not drive a clamp alone"
+        }
+        lappend pairs [list $iterm $clamp]
+    }
+    return $pairs
+}
+
+# A clamp stands just outside the partition's edge at its pin, and the net
+# between them is do-not-touch from global placement on. Placement and repair
+# otherwise put always-on buffers between pin and clamp, whose inputs float
+# while VDD_Q is off: run R23 had 174 of them on 162 pins, up to 136 um away.
+proc place_clamps_at_pins {} {
+    set box [[[block] findInst u_upper] getBBox]
+    set gap [dbu 1.0]
+    set placed 0
+    foreach pair [partition_clamps] {
+        lassign $pair iterm clamp
+        [$iterm getNet] setDoNotTouch 1
+        lassign [$iterm getAvgXY] ok px py
+        set master [$clamp getMaster]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set distances [list [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}] \
+                            [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}]]
+        switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+            0 { set x [expr {[$box xMin] - $gap - $width}]; set y [expr {$py - $height / 2}] }
+            1 { set x [expr {[$box xMax] + $gap}];          set y [expr {$py - $height / 2}] }
+            2 { set x [expr {$px - $width / 2}];            set y [expr {[$box yMin] - $gap - $height}] }
+            3 { set x [expr {$px - $width / 2}];            set y [expr {[$box yMax] + $gap}] }
+        }
+        $clamp setLocation [expr {int($x)}] [expr {int($y)}]
+        $clamp setPlacementStatus FIRM
+        incr placed
+    }
+    puts "clamps placed at the partition's pins: $placed"
+}
+
+# Clamps stay fixed through global placement only
+proc set_clamp_status {status} {
+    foreach pair [partition_clamps] {
+        [lindex $pair 1] setPlacementStatus $status
+    }
+}
+
+# Each clamp within reach of its pin, on a do-not-touch net
+proc check_clamps_at_pins {{reach 10.0}} {
+    set count 0
+    foreach pair [partition_clamps] {
+        lassign $pair iterm clamp
+        lassign [$iterm getAvgXY] ok px py
+        foreach other [$clamp getITerms] {
+            if {[$other getNet] eq [$iterm getNet]} { lassign [$other getAvgXY] ok cx cy }
+        }
+        set distance [microns [expr {abs($px - $cx) + abs($py - $cy)}]]
+        if {$distance > $reach} {
+            error "clamp [$clamp getName] stands [format %.1f $distance] um from its pin"
+        }
+        if {![[$iterm getNet] isDoNotTouch]} {
+            error "net [[$iterm getNet] getName] into clamp [$clamp getName] is not do-not-touch"
+        }
+        incr count
+    }
+    puts "partition outputs that drive their clamp alone within $reach um: $count"
+}
+
+# -----------------------------------------------------------------------------
+# Routing of changed nets
+# -----------------------------------------------------------------------------
+
+proc signal_net {net} {
+    return [expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Cells and connections of the routed database, against which a repair's
+# changes are found
+proc write_snapshot {file} {
+    set handle [open $file w]
+    foreach inst [[block] getInsts] {
+        puts $handle [list cell [$inst getName] [cell_state $inst]]
+    }
+    foreach net [[block] getNets] {
+        if {[signal_net $net]} { puts $handle [list net [$net getName] [net_pins $net]] }
+    }
+    close $handle
+}
+
+proc read_snapshot {file} {
+    global before_cell before_net
+    array unset before_cell
+    array unset before_net
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        lassign $line kind name value
+        set before_${kind}($name) $value
+    }
+    close $handle
+}
+
+# Unchanged cells are locked around legalization, so that only new and
+# resized cells move and every other wire stays valid
+proc legalize_changed_cells {} {
+    global before_cell
+    set locked {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [info exists before_cell($name)]
+                && [lindex $before_cell($name) 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    join_region_groups
+    detailed_placement -max_displacement {60 40}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Wires of the nets whose pins changed or moved go, and the detailed router
+# routes those alone. A new cell can take the access points of a routed
+# neighbour's pins, and run R18's route of 84 such nets stopped in its third
+# iteration with DRT-1231 on a scan flop beside a new buffer, so the nets of
+# every cell that abuts a changed one are routed again too. Nets named by an
+# earlier attempt's DRT-1231 (file access_file) join them.
+proc route_changed_nets {tag} {
+    global before_cell before_net level_dir max_signal_layer level
+    set changed {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![info exists before_cell($name)] || $before_cell($name) ne [cell_state $inst]} {
+            lappend changed $inst
+        }
+    }
+
+    # Cells by row, for the neighbours of each changed cell
+    set rows [dict create]
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+    set reach [dbu 0.5]
+    set touched [dict create]
+    foreach inst $changed {
+        dict set touched $inst 1
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+            if {![dict exists $rows $y]} continue
+            foreach entry [dict get $rows $y] {
+                lassign $entry x0 x1 other
+                if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} { dict set touched $other 1 }
+            }
+        }
+    }
+
+    set dirty [dict create]
+    foreach net [[block] getNets] {
+        if {![signal_net $net]} continue
+        set name [$net getName]
+        if {![info exists before_net($name)] || $before_net($name) ne [net_pins $net]} {
+            dict set dirty $name 1
+        }
+    }
+    dict for {inst flag} $touched {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [signal_net $net]} { dict set dirty [$net getName] 1 }
+        }
+    }
+    set access_file $level_dir/${tag}_access_nets.txt
+    if {[file exists $access_file]} {
+        set handle [open $access_file]
+        foreach name [split [string trim [read $handle]] "\n"] {
+            if {$name ne "" && [[block] findNet $name] ne "NULL"} { dict set dirty $name 1 }
+        }
+        close $handle
+    }
+
+    set cleared 0
+    foreach name [dict keys $dirty] {
+        set wire [[[block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "cells changed: [llength $changed], with their neighbours: [dict size $touched],\
+          nets routed again: [dict size $dirty] ($cleared had wires)"
+    set handle [open $level_dir/${tag}_nets.txt w]
+    puts $handle [join [lsort [dict keys $dirty]] "\n"]
+    close $handle
+
+    set report_dir $level_dir/reports
+    file mkdir $report_dir
+    set_routing_layers -signal M2-$max_signal_layer($level) -clock M4-$max_signal_layer($level)
+    set_thread_count $::env(NUM_CORES)
+    # The error's text reaches the script only through the log
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/${tag}_drc.rpt -droute_end_iter 20 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        if {$message ne "DRT-1231"} { error $message }
+
+        # The nets of the pins without access are written for the next attempt
+        set nets {}
+        foreach line [split $text "\n"] {
+            if {![string match "*DRT-1231*" $line]} continue
+            foreach word [regexp -all -inline {[^\s,;:()`'"]+/[^\s,;:()`'"]+} $line] {
+                set word [string trimright $word .]
+                foreach name [list $word [string map {\[ \\\[ \] \\\]} $word]] {
+                    set iterm [[block] findITerm $name]
+                    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+                }
+            }
+        }
+        if {![llength $nets]} { error "DRT-1231 names no pin of the design: $message" }
+        set handle [open $access_file a]
+        puts $handle [join $nets "\n"]
+        close $handle
+        puts "pins without access on nets: $nets; written to $access_file for the next attempt"
+        exit 3
+    }
+}

@@ -2,11 +2,10 @@
 # slew.tcl  electrical repair on the routed database, routing kept
 # =============================================================================
 #
-# The ECO stage routes every signal net again, and the new routes of some
-# long nets ran past the 0.32 ns slew limit that repair had met on the old
-# ones. This stage repairs slew and load on the extracted routes, moves only
-# new and resized cells, takes the wires off only the nets whose pins changed
-# or moved, and routes those alone, so every other wire stays as it is.
+# The ECO stage repairs on placement estimates of the nets that it makes,
+# and their routes can run past the 0.32 ns slew limit. This stage repairs
+# slew and load on the extracted routes, moves only new and resized cells,
+# and routes only the nets whose pins changed or moved and their neighbours'.
 #
 # Extraction drops the router's patches from the database, so the first
 # session extracts and writes the SPEF and a second one reads it, repairs and
@@ -27,6 +26,7 @@ if {![info exists ::env(SLEW_APPLY)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
+    file delete $level_dir/slew_access_nets.txt
     exit
 }
 read_spef -corner SS $spef
@@ -46,29 +46,8 @@ if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_coun
     exit
 }
 
-# Cells and connections before repair
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-proc signal_net {net} {
-    return [expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
-}
-array set before_cell {}
-foreach inst [[block] getInsts] {
-    set before_cell([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-array set before_net {}
-foreach net [[block] getNets] {
-    if {![signal_net $net]} continue
-    set before_net([$net getName]) [net_pins $net]
-}
+write_snapshot $level_dir/slew_snapshot.txt
+read_snapshot $level_dir/slew_snapshot.txt
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -150,6 +129,10 @@ proc pin_location {name} {
 
 set index 0
 foreach net [lsort [array names violating_loads]] {
+    if {[[[block] findNet $net] isDoNotTouch]} {
+        puts "slew repair: net $net is do-not-touch, left as it is"
+        continue
+    }
     set driver {}
     foreach iterm [[[block] findNet $net] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -205,68 +188,10 @@ foreach net [lsort [array names violating_loads]] {
     incr index
 }
 
-# Only new and resized cells move
-set locked {}
-set changed_cells 0
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[info exists before_cell($name)] && [lindex $before_cell($name) 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    } elseif {![$inst isFixed]} {
-        incr changed_cells
-    }
-}
-puts "cells new or resized: $changed_cells"
-join_region_groups
-detailed_placement -max_displacement {60 40}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of the nets whose pins changed or moved
-set cleared {}
-foreach net [[block] getNets] {
-    if {![signal_net $net]} continue
-    set name [$net getName]
-    set dirty [expr {![info exists before_net($name)] || $before_net($name) ne [net_pins $net]}]
-    if {!$dirty} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set iname [$inst getName]
-            if {![info exists before_cell($iname)] || $before_cell($iname) ne
-                    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-                set dirty 1
-                break
-            }
-        }
-    }
-    if {$dirty} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        lappend cleared $name
-    }
-}
-puts "nets routed again: [llength $cleared]"
-set handle [open $level_dir/slew_nets.txt w]
-puts $handle [join $cleared "\n"]
-close $handle
-
+legalize_changed_cells
 global_route -end_incremental
 global_connect
-
-# -----------------------------------------------------------------------------
-# Detailed route of the cleared nets
-# -----------------------------------------------------------------------------
-
-set report_dir $level_dir/reports
-file mkdir $report_dir
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $report_dir/slew_drc.rpt -droute_end_iter 20 -verbose 1
+route_changed_nets slew
 
 global_connect
 save_stage slew

@@ -6,6 +6,8 @@
 # bumps_bad.csv. u_b/r_over stands over the partition, pm_request is a plain
 # flop, u_ack_sync/stage0 is a synchronizer's first stage, and M9 carries a
 # strap of each supply for every bump column but the VDD strap of the first.
+# The clamp of cursor_read_data[0] stands 30 um from its pin, and a buffer
+# stands between cursor_read_data[1] and its clamp.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -16,7 +18,7 @@ DIEAREA ( 0 0 ) ( 200000 120000 ) ;
 ROW ROW_SOUTH asap7sc7p5t 10152 10260 N DO 3333 BY 1 STEP 54 0 ;
 ROW ROW_NORTH asap7sc7p5t 10152 109890 FS DO 3333 BY 1 STEP 54 0 ;
 
-COMPONENTS 8 ;
+COMPONENTS 12 ;
 - u_upper ferret_upper + FIXED ( 140000 10000 ) N ;
 - u_a/r0 SDFHx1_ASAP7_75t_L + PLACED ( 20034 10260 ) N ;
 - u_a/r1 SDFHx1_ASAP7_75t_L + PLACED ( 25002 10260 ) N ;
@@ -25,6 +27,10 @@ COMPONENTS 8 ;
 - u_power_ctrl/pm_request DFFHQNx1_ASAP7_75t_L + PLACED ( 40014 10260 ) N ;
 - u_power_ctrl/u_ack_sync/stage0 SDFHx1_ASAP7_75t_L + PLACED ( 45036 10260 ) N ;
 - u_power_ctrl/u_ack_sync/q SDFHx1_ASAP7_75t_L + PLACED ( 50004 10260 ) N ;
+- u_clamp_cursor/bit0 AND2x2_ASAP7_75t_L + PLACED ( 110052 59940 ) N ;
+- u_b/hold1 BUFx2_ASAP7_75t_L + PLACED ( 138024 69930 ) N ;
+- u_clamp_cursor/bit1 AND2x2_ASAP7_75t_L + PLACED ( 137484 69930 ) N ;
+- u_clamp_cursor/bit2 AND2x2_ASAP7_75t_L + PLACED ( 139050 79920 ) N ;
 END COMPONENTS
 
 PINS 1 ;
@@ -45,9 +51,12 @@ SPECIALNETS 3 ;
     NEW M9 1600 + SHAPE STRIPE ( 196600 0 ) ( 196600 120000 ) ;
 END SPECIALNETS
 
-NETS 1 ;
+NETS 4 ;
 - scan_en ( PIN scan_en ) ( u_a/r0 SE ) ( u_a/r1 SE ) ( u_a/r2 SE ) ( u_b/r_over SE )
   ( u_power_ctrl/u_ack_sync/stage0 SE ) ( u_power_ctrl/u_ack_sync/q SE ) ;
+- read_data_0 ( u_upper cursor_read_data[0] ) ( u_clamp_cursor/bit0 A ) ;
+- read_data_1 ( u_upper cursor_read_data[1] ) ( u_b/hold1 A ) ;
+- read_data_2 ( u_upper cursor_read_data[2] ) ( u_clamp_cursor/bit2 A ) ;
 END NETS
 
 END DESIGN
