@@ -9,9 +9,16 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
 # The timing model for the top is written without a driver on the clock,
-# because write_timing_model adds that driver's delay to every arc.
+# because write_timing_model adds that driver's delay to every arc. Its clock
+# port takes instead the slew that the top's tree delivers at u_upper/core_clk
+# (run R26, rise and fall in ps). An ideal edge there makes the first clock
+# buffer 12 ps fast at SS in every clock-to-output arc and every check.
 if {![info exists ::ferret_timing_model]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+} else {
+    set clock_slew [dict get {SS {44 42} TT {39 38} FF {37 37}} $::ferret_timing_model]
+    set_input_transition -rise [lindex $clock_slew 0] [get_ports core_clk]
+    set_input_transition -fall [lindex $clock_slew 1] [get_ports core_clk]
 }
 
 set_load 4 [all_outputs]

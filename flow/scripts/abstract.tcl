@@ -42,9 +42,10 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # One corner per session, because with several loaded every view gets the
-# slow corner's clock-to-output. The clock port has no driver in this view.
+# slow corner's clock-to-output. The clock port has no driver in this view,
+# and the constraints take its slew at this corner.
 set corner $::env(CORNER_NAME)
-set ::ferret_timing_model 1
+set ::ferret_timing_model $corner
 read_views $corner
 # A view from the tree stage or later carries the block's own clock tree, so
 # that a level above can start before the block is routed
