@@ -7,9 +7,11 @@ source flow/scripts/setup.tcl
 set stage $::env(STAGE)
 read_db $level_dir/$stage.odb
 
-# The supply pins keep their M7 straps alone, where the level above joins
-# them. The rail stubs at the edge would take all of a supply's current into
-# one node in the grid analysis above.
+# The partition's supply pins keep their M7 straps alone, where the level
+# above joins them. The rail stubs at the edge would take all of a supply's
+# current into one node in the grid analysis above. The top's supply pins
+# are its M9 straps, where the chip's bumps land; kept to M7, VDD and VSS
+# had no shape at all.
 proc keep_supply_layer {lef layer} {
     set handle [open $lef]
     set lines [split [read $handle] "\n"]
@@ -18,8 +20,8 @@ proc keep_supply_layer {lef layer} {
     set in_supply 0
     set keep 1
     foreach line $lines {
-        if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} { set in_supply 1 }
-        if {$in_supply && [regexp {^\s*END (VDD|VSS)\s*$} $line]} { set in_supply 0 }
+        if {[regexp {^\s*PIN (VDD|VDD_Q|VSS)\s*$} $line]} { set in_supply 1 }
+        if {$in_supply && [regexp {^\s*END (VDD|VDD_Q|VSS)\s*$} $line]} { set in_supply 0 }
         if {$in_supply && [regexp {^\s*LAYER (\S+)} $line -> name]} {
             set keep [expr {$name eq $layer}]
         }
@@ -37,7 +39,7 @@ proc keep_supply_layer {lef layer} {
 
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
-    keep_supply_layer $level_dir/$level.lef M7
+    keep_supply_layer $level_dir/$level.lef [expr {$level eq "ferret_drs" ? "M9" : "M7"}]
     exit
 }
 
