@@ -155,6 +155,9 @@ if {$master eq "NULL"} {
 } else {
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} {
+            set shapes 0
+            foreach mpin [$mterm getMPins] { incr shapes [llength [$mpin getGeometry]] }
+            if {!$shapes} { fail "supply pin [$mterm getName] has no shape in $level.lef" }
             lappend supplies [$mterm getName]
             continue
         }
