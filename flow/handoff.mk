@@ -14,7 +14,7 @@ HANDOFF_MODES_ferret_upper = func shift
 HANDOFF_MODES_ferret_drs   = func func_qoff shift
 HANDOFF_LOWER_ferret_drs   = ferret_upper
 
-# Each session keeps to 4 threads, as the machine is shared
+# Four threads an OpenROAD run, as the machine is shared
 HANDOFF_OPENROAD = openroad -threads 4 -no_init -no_splash -exit
 
 # HANDOFF_BUILT=1 takes a build folder's final views as they stand, such as
@@ -39,7 +39,7 @@ handoff-views:
 # Stand-alone SDC
 # -----------------------------------------------------------------------------
 
-# One session writes the file of a mode and corner from the committed
+# One OpenROAD run writes the file of a mode and corner from the committed
 # constraints, and a second times the final database with that file alone
 # and compares the port slacks. $(1) level, $(2) mode, $(3) corner
 define handoff_sdc_run
@@ -69,7 +69,7 @@ handoff-sdc: $(if $(HANDOFF_BUILT),,handoff-views)
 
 # Budgets counted from the clock's edge instead of its arrival at the
 # registers must fail the comparison, and so must the committed file, which
-# still reads the sign-off helper
+# still sources the sign-off tool's sdc.tcl
 HANDOFF_SDC_BAD = $(BUILD)/handoff_sdc_bad
 
 handoff-sdc-bad:
@@ -84,8 +84,8 @@ handoff-sdc-bad:
 	grep -q '^FAIL setup from inputs' $(HANDOFF_SDC_BAD)/edge.log
 	! LEVEL=ferret_upper LEVEL_DIR=$(BUILD)/ferret_upper MODE=func CORNER_NAME=SS HANDOFF_SDC=constraints/ferret_upper.func.sdc \
 	    RECORD=$(HANDOFF_SDC_DIR)/ferret_upper.func.SS.ports $(HANDOFF_OPENROAD) scripts/handoff_sdc_check.tcl \
-	    > $(HANDOFF_SDC_BAD)/helper.log 2>&1
-	grep -q '^FAIL ferret_upper func SS: .* still reads the sign-off helper' $(HANDOFF_SDC_BAD)/helper.log
+	    > $(HANDOFF_SDC_BAD)/sourced.log 2>&1
+	grep -q '^FAIL ferret_upper func SS: .* still sources the sign-off tool.s sdc.tcl' $(HANDOFF_SDC_BAD)/sourced.log
 	@echo "hand-off SDC check fails on the bad cases as it should"
 
 # -----------------------------------------------------------------------------
@@ -94,7 +94,7 @@ handoff-sdc-bad:
 
 # The stand-alone SDC files, one for each mode and corner, stand beside the
 # views. The committed constraints go under constraints/, since they read
-# the sign-off installation's helper.
+# the sign-off tool's sdc.tcl.
 .PHONY: handoff-set
 handoff-set: handoff-sdc
 	rm -rf $(HANDOFF)

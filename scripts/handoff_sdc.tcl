@@ -33,6 +33,9 @@ read_constraints $sdc
 set arrivals {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock label
+    if {[dict exists $arrivals $clock]} {
+        error "$clock has two reference registers, [dict get $arrivals $clock pin] and $label"
+    }
     set pin [get_pins $label]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]

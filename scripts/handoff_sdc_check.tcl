@@ -17,7 +17,7 @@ set handle [open $handoff]
 set text [read $handle]
 close $handle
 if {[regexp {/opt/signoff|at_mean_arrival|mean_clock_arrival} $text]} {
-    puts "FAIL $level $mode $corner: $handoff still reads the sign-off helper"
+    puts "FAIL $level $mode $corner: $handoff still sources the sign-off tool's sdc.tcl"
     exit 1
 }
 
