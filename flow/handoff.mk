@@ -5,16 +5,16 @@
 # The level folders are named in recipes only, since the Makefile may
 # include this file ahead of its own folders.
 
-HANDOFF             ?= build/handoff
-HANDOFF_SDC_DIR     ?= $(BUILD)/handoff_sdc
-HANDOFF_READBACK    ?= $(BUILD)/handoff_readback
-HANDOFF_CORNERS     ?= SS TT FF
-HANDOFF_LEVELS       = ferret_upper ferret_drs
-HANDOFF_MODES_ferret_upper = func shift
-HANDOFF_MODES_ferret_drs   = func func_qoff shift
-HANDOFF_LOWER_ferret_drs   = ferret_upper
+HANDOFF                    ?= build/handoff
+HANDOFF_SDC_DIR            ?= $(BUILD)/handoff_sdc
+HANDOFF_READBACK           ?= $(BUILD)/handoff_readback
+HANDOFF_CORNERS            ?= SS TT FF
+HANDOFF_LEVELS              = ferret_upper ferret_drs
+HANDOFF_MODES_ferret_upper  = func shift
+HANDOFF_MODES_ferret_drs    = func func_qoff shift
+HANDOFF_LOWER_ferret_drs    = ferret_upper
 
-# Four threads an OpenROAD run, as the machine is shared
+# Four threads a run, since the machine is shared with other jobs
 HANDOFF_OPENROAD = openroad -threads 4 -no_init -no_splash -exit
 
 # HANDOFF_BUILT=1 takes a build folder's final views as they stand, such as
