@@ -43,6 +43,7 @@ proc port_slack {side direction} {
 
 # The plain delays are rounded to 1 fs, so two slacks agree within 2 fs
 set failures 0
+puts [format "  %-5s %-12s %13s  %13s" check paths committed hand-off]
 set handle [open $record]
 foreach line [split [string trim [read $handle]] "\n"] {
     lassign $line side direction expected
@@ -59,7 +60,7 @@ foreach line [split [string trim [read $handle]] "\n"] {
 close $handle
 
 if {$failures} {
-    puts "FAIL $level $mode $corner: $failures port slacks differ from the committed constraints"
+    puts "FAIL $level $mode $corner: $failures of 4 port slacks differ from the committed constraints"
     exit 1
 }
 puts "PASS $level $mode $corner: port slacks as with the committed constraints"

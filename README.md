@@ -175,6 +175,9 @@ checks on their bad inputs (chains and bumps, SLVT share, IR sum), and
 | `make upper` | the partition to GDS, with its abstract and timing views |
 | `make top` | the top to GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF and pin order of both levels into build/handoff |
+| `make handoff-sdc` | an SDC for each mode and corner of both levels that reads nothing else, with the port budgets as plain delays counted from the clock arrival on the final database, each checked to give the port paths the worst slack of the committed constraints (flow/handoff.mk; `-bad` twin) |
+| `make handoff-set` | the views of `make handoff` with those SDC files, the scan chain lists and the UPF into build/handoff (`HANDOFF_BUILT=1` takes a build folder's final views as they stand) |
+| `make handoff-readback` | the hand-off set read as chip integration reads it, for each level, mode and corner, with a summary in build/flow/handoff_readback/readback.txt (`-bad` twin) |
 | `make signoff` | `make signoff-build` with the partition's `signoff run --record` beside the top's routing, then the top's `signoff run --record` and the own checks (`SIGNOFF_FLAGS` gives other flags) |
 | `make check-scan`, `check-xprop`, `check-domain-off`, `check-slvt`, `check-floorplan` | the own checks, each with a `-bad` twin that must fail |
 | `make flat-timing`, `make ir-sum` | flat timing across both levels and the summed IR drop, from the sign-off runs |
