@@ -50,10 +50,12 @@ netlist. The SDC files derate the macros by 10% early and late for this.
 
 The Liberty views list VDD and VSS (and VDD_Q at the top) as plain inputs
 without arcs. The SDC files are named by level, mode and corner, and each
-reads nothing else. The project's own constraints, which take their port
-budgets from the sign-off tool's ``sdc.tcl`` and so do not stand alone, are
-in each level's ``constraints/`` folder for reference. The corners are listed
-below.
+reads nothing else. They are Tcl as OpenSTA reads it, and the top's shift
+files pick their ports with a short procedure on OpenSTA's
+``get_full_name``, which another timer may spell differently. The project's
+own constraints take their port budgets from the sign-off tool's
+``sdc.tcl`` and so do not stand alone. They are in each level's
+``constraints/`` folder for reference. The corners are listed below.
 
 ======  =========  ============
 Corner  Voltage    Temperature

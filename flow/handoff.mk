@@ -123,9 +123,11 @@ define handoff_readback_run
 	echo "read-back $$run"; \
 	LEVEL=$(1) LOWER="$(HANDOFF_LOWER_$(1))" HANDOFF_DIR=$(HANDOFF) MODE=$(2) CORNER_NAME=$(3) \
 	    $(HANDOFF_OPENROAD) scripts/readback.tcl > $(HANDOFF_READBACK)/$$run.log 2>&1 || failed="$$failed $$run"; \
-	sed -n '/^== /,$$p' $(HANDOFF_READBACK)/$$run.log >> $(HANDOFF_READBACK)/readback.txt; \
-	grep -q '^PASS\|^FAIL' $(HANDOFF_READBACK)/$$run.log || echo "FAIL $$run: read-back stopped, see $(HANDOFF_READBACK)/$$run.log" \
-	    >> $(HANDOFF_READBACK)/readback.txt;
+	sed -n '/^== /,$$p' $(HANDOFF_READBACK)/$$run.log | grep -v '^HEAD \|^ROW \|^NOTE ' >> $(HANDOFF_READBACK)/runs.txt; \
+	grep -h '^NOTE ' $(HANDOFF_READBACK)/$$run.log >> $(HANDOFF_READBACK)/notes.txt; \
+	grep -h '^ROW ' $(HANDOFF_READBACK)/$$run.log >> $(HANDOFF_READBACK)/rows.txt || \
+	    echo "ROW  $(1) $(2) $(3): read-back stopped, see $(HANDOFF_READBACK)/$$run.log" >> $(HANDOFF_READBACK)/rows.txt; \
+	[ -s $(HANDOFF_READBACK)/head.txt ] || grep -h '^HEAD ' $(HANDOFF_READBACK)/$$run.log > $(HANDOFF_READBACK)/head.txt;
 endef
 
 .PHONY: handoff-readback handoff-readback-bad
@@ -133,12 +135,18 @@ handoff-readback:
 	test -d $(HANDOFF)/ferret_drs && test -d $(HANDOFF)/ferret_upper
 	rm -rf $(HANDOFF_READBACK)
 	mkdir -p $(HANDOFF_READBACK)
-	{ echo "# Written by make handoff-readback (scripts/readback.tcl)"; \
-	  echo "# Hand-off set $(HANDOFF), from the build folder of $(HANDOFF_RUN)"; echo; } > $(HANDOFF_READBACK)/readback.txt
 	@failed=""; \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES_$(level)),\
 	    $(call handoff_readback_run,$(level),$(mode),$(corner))))) \
-	echo "summary: $(HANDOFF_READBACK)/readback.txt"; \
+	{ echo "# Written by make handoff-readback (scripts/readback.tcl)"; \
+	  echo "# Hand-off set $(HANDOFF), from the build folder of $(HANDOFF_RUN)"; \
+	  echo "# Slack in ps, worst over all paths, from inputs and to outputs"; echo; \
+	  cut -c6- $(HANDOFF_READBACK)/head.txt; \
+	  cut -c6- $(HANDOFF_READBACK)/rows.txt; \
+	  if [ -s $(HANDOFF_READBACK)/notes.txt ]; then echo; cut -c6- $(HANDOFF_READBACK)/notes.txt; fi; \
+	  } > $(HANDOFF_READBACK)/readback.txt; \
+	cat $(HANDOFF_READBACK)/readback.txt; \
+	echo "details: $(HANDOFF_READBACK)/runs.txt"; \
 	if [ -n "$$failed" ]; then echo "read-back failed:$$failed"; exit 1; fi
 
 # An SDC naming a port that the partition lacks, and a netlist with a cell

@@ -150,6 +150,7 @@ read_lef [need $handoff/$level/$level.lef]
 set master [[ord::get_db] findMaster $level]
 set lef_pins {}
 set supplies {}
+set shaped {}
 if {$master eq "NULL"} {
     fail "no macro $level in $level.lef"
 } else {
@@ -157,7 +158,11 @@ if {$master eq "NULL"} {
         if {[$mterm getSigType] in {POWER GROUND}} {
             set shapes 0
             foreach mpin [$mterm getMPins] { incr shapes [llength [$mpin getGeometry]] }
-            if {!$shapes} { fail "supply pin [$mterm getName] has no shape in $level.lef" }
+            if {$shapes} {
+                lappend shaped [$mterm getName]
+            } else {
+                fail "supply pin [$mterm getName] has no shape in $level.lef"
+            }
             lappend supplies [$mterm getName]
             continue
         }
@@ -179,6 +184,7 @@ dict for {name direction} $names {
     dict set lib_pins $name $direction
 }
 
+set pins_match [expr {$master ne "NULL" && [llength $supplies] == [llength $shaped]}]
 foreach {view pins} [list LEF $lef_pins Liberty $lib_pins] {
     set missing {}
     set extra {}
@@ -196,6 +202,7 @@ foreach {view pins} [list LEF $lef_pins Liberty $lib_pins] {
     if {[llength $missing]} { fail "$view lacks [llength $missing] ports, first [lindex $missing 0]" }
     if {[llength $extra]} { fail "$view has [llength $extra] pins the netlist lacks, first [lindex $extra 0]" }
     if {[llength $turned]} { fail "$view gives [llength $turned] ports another direction, first [lindex $turned 0]" }
+    if {[llength $missing] || [llength $extra] || [llength $turned]} { set pins_match 0 }
 }
 
 # -----------------------------------------------------------------------------
@@ -223,6 +230,23 @@ puts ""
 puts [format "%-6s %-12s %12s %10s" check paths "worst (ps)" failing]
 foreach row $rows {
     puts [format "%-6s %-12s %12s %10s" {*}$row]
+}
+puts ""
+
+# One line of the table that the read-back summary opens with
+set line_format "%-12s %-9s %-6s %5s %5s %-7s %-6s %8s %8s %8s %8s %8s %8s  %s"
+puts [format "HEAD $line_format" level mode corner unann unmat setup pins \
+    "setup" "in" "out" "hold" "in" "out" verdict]
+puts [format "ROW  $line_format" $level $mode $corner $unannotated [llength $unmatched] \
+    [expr {$setup_report eq {} ? {clean} : {listed}}] \
+    [expr {$pins_match ? {match} : {differ}}] \
+    {*}[lmap row $rows { lindex $row 2 }] [expr {[llength $failures] ? {FAIL} : {PASS}}]]
+set reported [split $setup_report "\n"]
+foreach line [lrange $reported 0 9] {
+    puts "NOTE $level $mode $corner, check_setup: [string trim $line]"
+}
+if {[llength $reported] > 10} {
+    puts "NOTE $level $mode $corner, check_setup: [expr {[llength $reported] - 10}] more lines in the run's log"
 }
 puts ""
 finish
