@@ -306,6 +306,14 @@ isolated. The scan flops have an inverting output only, so each flop inverts
 the data that it passes on. The budget of every scan port in shift is 4 ns,
 against ``pm_clk`` for chain 17 and against ``core_clk`` for the others.
 
+The partition's Liberty views are written in ``func``, where ``scan_en``
+holds the partition's ``scan_out`` pins at 0, so the views have no arc to
+those pins. The top's shift files therefore leave ``scan_out[18]`` and
+``scan_out[19]`` as unconstrained endpoints, and ``check_setup`` lists
+them. The partition's own shift timing covers chains 18 and 19 up to its
+pins, and the project's flat timing of both levels times the whole chains
+in shift.
+
 9.2 Memory BIST
 ---------------
 
@@ -345,5 +353,7 @@ SDC that matches nothing, the pins of the level's LEF and Liberty against the
 netlist's ports, and the worst setup and hold slack, overall and on port
 paths. A run fails on an unmatched name, a netlist that does not link, a pin
 that the views and the netlist do not share, and a supply pin without a
-shape. The summary of the release run is kept with the run records
-(run RNN).
+shape. The top's LEF of run R26 had no shape on VDD and VSS, because the
+abstract kept the supply pins to M7, where only the partition has its
+straps. The abstract stage now keeps the top's supply pins on M9. The
+summary of the release run is kept with the run records (run RNN).

@@ -191,3 +191,16 @@ slew limit, the final stages, both levels' sign-off runs and the own
 checks. ferret_drs_routed.png is run R26's final layout, made by
 scripts/layout_picture.py; ferret_upper_routed.png, made again from run
 R26's partition, did not change.
+
+Run R26's views were also taken through the hand-off targets on a copy of
+its build folder (final databases, netlists, parasitics and views only),
+with ``HANDOFF_BUILT=1``. ``make handoff-sdc`` wrote the stand-alone SDC of
+every mode and corner of both levels, and each gave the port paths the same
+worst setup and hold slack as the committed constraints, within 1 fs. The
+top's LEF was written again by the abstract stage of commit cac6840,
+because run R26's had no shape on VDD and VSS, which the read-back reports
+as a failure. ``make handoff-readback`` on that set passed in every level,
+mode and corner, with setup +9.6 ps at SS and hold +4.1 ps at FF at the
+top, as in its sign-off, and ``scan_out[18]`` and ``scan_out[19]``
+unconstrained in the top's shift mode (the integration datasheet, section
+9.1). handoff_readback.txt in this folder is its summary.

@@ -32,11 +32,11 @@ proc finish {} {
     exit 0
 }
 
+suppress_message STA 1212
+
 # Unmatched names
 # OpenSTA only warns where a name matches nothing, so every such warning is
 # kept and fails the read-back at the end.
-suppress_message STA 1212
-
 set unmatched {}
 rename ::sta::sta_warn ::sta::sta_warn_plain
 proc ::sta::sta_warn {id message} {
