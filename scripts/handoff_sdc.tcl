@@ -27,9 +27,12 @@ read_constraints $sdc
 # Clock arrival at each reference register
 # -----------------------------------------------------------------------------
 
-# A -max input delay counts from the register's late arrival and a -min one
-# from its early arrival. Output delays take the same arrivals with the
-# opposite sign, because the budget is taken off the required time.
+# at_mean_arrival keeps the register it picked in ::clock_arrival::chosen,
+# which is read here, so that the plain delays count from the very register
+# that the committed constraints name as their reference pin. A -max input
+# delay counts from its late arrival and a -min one from its early arrival.
+# Output delays take the same arrivals with the opposite sign, because the
+# budget is taken off the required time.
 set arrivals {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock label
