@@ -404,6 +404,26 @@ macros and about 880 um2 of cells, 15,330 um2 at 52%, which is a strip about
 90 um wide at full height. The outline is fixed at RTL freeze from the measured
 area and recorded in the floorplan datasheet.
 
+The first synthesis did not bear the estimate out. ASAP7 has no flip-flop
+with an enable, so every held register bit takes a mux, and the RTL comes to
+about eight synthesized cells per flop against the three assumed above. The
+requirements give about 50,000 placed cells. At 48 tenants, the smallest
+accepted count, synthesis gives 88,947 cells at the top and 11,165 in the
+partition, and placement 117,332 with ties and buffers (runs R4 and R6). The
+planned size is therefore about 117,000 placed cells at 48 tenants. Padding
+or cutting function to reach 50,000 is not acceptable. Area recovery by
+clock gating of the held registers is left to a later release. The figures
+compare as below.
+
+===============================  ============  ============  ============
+Figure                           Requirement   Plan          Measured
+===============================  ============  ============  ============
+Placed cells, both levels        about 50,000  about 117,000 117,332
+Synthesized cells, top           --            --            88,947
+Synthesized cells, partition     --            --            11,165
+Die                              --            --            59,497 um2
+===============================  ============  ============  ============
+
 9.2 Port and loop timing
 ------------------------
 
@@ -531,8 +551,9 @@ used are 4.0 mW for each 256x256 and 1.2 mW for each 256x34, which puts
 ``TENANTS`` was planned at 64, and any value from 48 to 96 is accepted. The
 first synthesis of the complete RTL gave about 98,000 cells at the top and
 about 12,800 in the partition at 64 tenants, so even the smallest accepted
-value leaves the block above the planned 50,000 placed cells. ``TENANTS`` is
-therefore 48, the value nearest that target. The counts and the choice are
+value leaves the block above the first estimate of 50,000 placed cells.
+``TENANTS`` is therefore 48, the value nearest that figure, and the planned
+size follows from it (section 9.1). The counts and the choice are
 recorded in the run records (run R2).
 
 10 Verification and sign-off
