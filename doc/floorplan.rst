@@ -206,7 +206,7 @@ M1     0.018        0.54         rows        VDD, VSS
 M2     0.018        0.54         rows        VDD, VSS
 M5     0.120        5.4          vertical    VDD, VSS (partition 0.216)
 M6     0.288        5.4          horizontal  VDD, VSS (partition 0.416)
-M7     0.544        10.8         vertical    VDD, VSS (partition pins)
+M7     0.544        10.8         vertical    VDD, VSS (partition pins at 5.4)
 M8     2.0          10.8         horizontal  VDD, VSS, VDD_Q, full width
 M9     2.0          8.333        vertical    VDD, VSS over the always-on area,
                                              VDD_Q, VSS over the partition
@@ -217,6 +217,11 @@ all three nets, so the partition's ground is joined to the top's in metal. The
 SRAM macros take their M4 supply rails from the M5 straps above them. Vias
 between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one
 of 0.114 um, because the stock via arrays break the DRC deck's cut spacing.
+Vias between M7 and M8 take 0.078 um as well, the densest pitch of V7, which
+puts 26 by 7 cuts at each crossing of the top's M8 with the partition's pins.
+The technology LEF's width table stops M7 at 0.544 um, so the partition has
+an M7 pair in every 5.4 um, 13 VDD and 14 VSS pins, and each pin and each
+via array to M8 carries about half the current that seven of each did.
 The platform gives M8 and M9 no resistance, so the flow sets 8.4 and
 8.9 mohm per square for grid analysis. The sign-off grid analysis takes the
 sheet resistance of M7 for them, and both layers allow 2 um at most, so their
@@ -288,13 +293,17 @@ on M4 to M7. The SRAM clock pins are taken off the clock net while the tree
 is built, because the tree builder would give them a macro tree of their own,
 and each is then joined to the nearest leaf net of the register tree. At the
 top, the partition's clock pin hangs behind the clock gate
-``u_upper_clock_gate``. The tree builder hangs that gate on a leaf net like
-any register, so the partition's clock pin is reached as late as the top's
-registers and the partition's own tree comes on top. The top's ECO stage
-moves the gate's clock pin two buffer levels up the tree, to the net that
-feeds the leaf's parent buffer, about 74 ps earlier at SS: the partition's
-paths into the top gain that slack and its input paths give it up (section
-10).
+``u_upper_clock_gate``. Once the tree is built, the gate is placed 1 um
+west of that pin and drives it alone, and any tree buffers between them are
+removed. Its clock then comes from the tree net that brings the pin nearest
+to 53 ps after the mean clock arrival at the top's registers, chosen among
+the twelve likeliest nets, each measured with its load on the tree. The
+partition's registers are clocked about 178 ps after its pin, so its link
+read data, which leaves straight from the macros, gains that lag over the
+top's registers, and the top's paths into the partition give it up. Runs
+R25 and R26 signed off with that lag (pin at 369.3 ps against a register
+mean of 316.0 ps at SS). In those runs the ECO stage moved the gate there,
+and the tree stage now builds it.
 
 Once the tree exists, the SDC is read again, so that the port budgets count
 from the propagated mean arrival, and setup and then hold are repaired at SS
@@ -322,57 +331,72 @@ takes capacity reductions of 45% on M2, 35% on M3 and 25% above, and the
 top 30%, 25% and 15%, because its list file pocket did not clear its
 overflow at the partition's values. Timing is repaired again on global-route
 parasitics where the level's size allows, SLVT cells with slack are
-recovered, and detailed routing follows with up to 20 iterations. An ECO
-stage then extracts the routed layout, repairs it on those parasitics and
-routes every signal net again from the new guides. Because that second
-route moves each net, the partition's ECO repairs with 25 ps of setup margin
-and 20% of slew margin. A routed partition that meets timing by 5 ps and the
-electrical limits skips the ECO, and ``make ECO_SKIP=1`` passes a routed
-level on without one where the time for a second detailed route is not at
-hand. The top's ECO (flow/scripts/eco_top.tcl) runs in sessions of its own,
-since a session holds one set of constraints: the first extracts the routed
-top, moves the partition's clock gate up the tree (section 9) and repairs
-slew, load, setup (15 ps of margin) and hold (5 ps) in ``func``; the next
-two repair hold in ``shift``, which the functional constraints do not time
-on the ``pm_clk`` chain's scan input, and setup and hold in ``func_qoff``,
-both on the same extraction; each keeps the global routes of the nets it
-changed, and a last session routes every signal net again from them.
+recovered, and detailed routing follows with up to 20 iterations. The top
+repairs slew with a 30% margin there, because run R25's first route left 4
+pins over the limit after a 20% margin, among them the long
+``cursor_write_data`` nets into the partition. An ECO stage then extracts
+the routed layout and repairs it on those parasitics. The partition's ECO
+routes every signal net again from the new guides, with 25 ps of setup
+margin and 20% of slew margin, because that second route moves each net. A
+routed partition that meets timing by 5 ps and the electrical limits skips
+the ECO, and ``make ECO_SKIP=1`` passes a routed level on without one.
 
-The first of those sessions also puts each isolation clamp at its pin.
-Placement and its repair had left the partition's clamps (the AND2 gates of
-``ferret_iso_clamp`` at the top) up to 136 um west of the partition's pins,
-with buffers between pins and clamps: 159 in run R21's routed top, and 174
-before 162 of the 334 pins in run R23's final top. Those buffers sat on VDD
-with inputs that float while VDD_Q is off, which the power intent does not
-allow (the clamp comes first on the always-on side), and the long wires from
-the partition's weak port buffers read about 28 ps better through its
-Liberty views than in flat timing, because a view takes the whole load at
-the pin: flat timing missed setup by 19.2 ps on ``cursor_read_data`` in run
-R22, where the top's sign-off read +8.4 ps. The session removes those
-buffers, moves each clamp 2 um outside the partition's edge level with its
-pin, makes both of its nets anew (so that the extraction, which knows their
-old routes, leaves them to the resizer's placement estimate) and marks the
-net between pin and clamp do-not-touch. The resizer's pin swaps do not heed
-that mark, so the top's repairs swap no pins; each repair session checks
-that every partition output still drives its clamp alone before it saves.
+The top's ECO (flow/scripts/eco_top.tcl) runs in sessions of its own,
+since a session holds one set of constraints. The first extracts the routed
+top and repairs slew, load, setup (15 ps of margin) and hold (5 ps) in
+``func``. The next two repair hold in ``shift``, which the functional
+constraints do not time on the ``pm_clk`` chain's scan input, and setup and
+hold in ``func_qoff``, both on the same extraction. Each keeps the global
+routes of the nets it changed and moves only new and resized cells. A last
+session takes the wires off the nets whose pins changed or moved and off
+the nets of every cell that abuts a changed one, and routes only those.
+Until run R26 it routed every net again, and the longer ways of that second
+route ran 7 pins into the partition past the slew limit that the repair had
+met.
 
-Two stages that keep the routing follow. The slew stage
+Each isolation clamp (the AND2 gates of ``ferret_iso_clamp`` at the top)
+is placed 1 um outside the partition's edge, level with its pin, before
+global placement, and the net between pin and clamp is do-not-touch from
+then on. The clamps are fixed through global placement and legalized with
+the other cells at detailed placement. They stay movable after it, since
+repair resizes some of them and a larger clamp must find a legal place. Placement and its repair had otherwise left
+them up to 136 um from the pins with buffers between pins and clamps (159
+in run R21's routed top). Those buffers sit on VDD with inputs that float
+while VDD_Q is off, which the power intent does not allow, and the long
+wires from the partition's weak port buffers read about 28 ps better
+through its Liberty views than in flat timing. The resizer's pin swaps do
+not heed the do-not-touch mark, so the top's repairs swap no pins. Each ECO
+session, the domain-off and four-state checks and the floorplan check
+require every partition output to drive its clamp alone within 10 um.
+
+Two stages that keep the routing follow at both levels. The slew stage
 reads the extracted routes, gives each net with a load within 10% of the
-0.32 ns slew limit a buffer halfway between its driver and those loads,
-and routes only the nets that changed, because the resizer's own wire
-estimate saw long detoured nets within the limit. The top skips the slew
-stage for now (``SLEW_SKIP_ferret_drs``), because its detailed route stopped
-on a pin that had lost its access points (DRT-1231). The swap stage then
-trades the driver of each pin over the slew limit, and cells on paths below
-8 ps of setup, for a faster Vt flavour, and cells on paths below 3 ps of
-hold for a slower one, which changes no wire, with the SLVT share held
-under 27%. A driver whose fastest flavour still leaves its pin over the
-limit stays in the stage's report; it needs a larger cell, whose pins must
-be routed again. Fill and decap cells are inserted after routing, the layout is
+0.32 ns slew limit a buffer halfway between its driver and those loads, and
+routes only the changed nets and their neighbours' in the same way. A
+detailed route that stops on a pin without access points (DRT-1231, which
+stopped the top's slew stage in run R18) writes that pin's net to a list,
+and the stage runs again with that net routed too, up to three times. The
+swap stage then trades the driver of each pin over the slew limit, and
+cells on paths below 8 ps of setup, for a faster Vt flavour, and cells on
+paths below 3 ps of hold for a slower one, which changes no wire, with the
+SLVT share held under 27%. A driver whose fastest flavour still leaves its
+pin over the limit stays in the stage's report.
+
+Fill and decap cells are inserted after routing, the layout is
 extracted with the kit's rules (one set for every corner), and the GDS is
 merged by KLayout from the DEF. The partition's LEF comes from its placed
 database, which already obstructs every routing layer, and its Liberty views
-come from the final database, one corner a session. Views from the tree
+come from the final database, one corner a session. A view is written with
+no driver on ``core_clk``, because write_timing_model would add that
+driver's delay to every arc, and with the slew that the top's tree gives at
+the partition's clock pin in its place (44 ps at SS, 39 ps at TT and 37 ps
+at FF, rise, in run R26). With an ideal clock edge there, every
+clock-to-output arc of the SS view was 12 ps fast, which accounted for 12.3
+of the 14.1 ps by which the top's sign-off read the link read data better
+than flat timing in run R26. The views carry no on-chip variation on their
+input checks, since write_timing_model ignores derates, so they read the
+top's paths into the partition up to about 23 ps better than flat timing,
+and those paths are judged by flat timing (``make flat-timing``). Views from the tree
 stage or later carry the block's propagated clock on placement or
 global-route parasitics, so that the top can be placed and its tree built
 before the partition is routed (``make UPPER_LIB_FROM=cts``); the top's swap

@@ -62,10 +62,12 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M7 M8}
 
-# Stock via arrays break the deck's cut spacing above M6
+# Stock via arrays break the deck's cut spacing on V6 and V8. V7 gets its
+# pitch too: 78 nm is the densest that its 46 nm cut spacing allows, 26 by 7
+# cuts where a 2 um M8 crosses a 0.544 um M7.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # -----------------------------------------------------------------------------
@@ -76,10 +78,11 @@ define_pdn_grid -name sram -macro -cells [list $link_macro $cursor_macro] \
     -orient $macro_orientations -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# The partition's M7 straps are its supply pins, joined from M8 above
+# The partition's M7 straps are its supply pins, joined from M8 above with
+# a full via array at every crossing
 define_pdn_grid -name upper -macro -cells $upper_master \
     -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
-add_pdn_connect -grid upper -layers {M7 M8}
+add_pdn_connect -grid upper -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 

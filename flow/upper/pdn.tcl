@@ -42,7 +42,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4  -off
 # from the M5 straps over the macros to the M7 pins. A second M6 pair in
 # each pitch left global routing with overflow.
 add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.46
+
+# An M7 pair in every M5 and M6 pitch, since the width table stops M7 at
+# 0.544 um: 13 VDD and 14 VSS straps where there were 7 of each. Each strap
+# and each via array to the top's M8 then carries about half the current, and
+# M6 runs half as far to a strap. The partition's signals stop at M6, so M7
+# is free for the grid.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 1.46
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
