@@ -12,7 +12,7 @@ export RTL_DIR      ?= rtl
 BUILD ?= build/flow
 
 include flow/settings.mk
-include flow/checks.mk flow/analysis.mk
+include flow/checks.mk flow/analysis.mk flow/handoff.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
