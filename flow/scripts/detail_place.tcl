@@ -46,9 +46,6 @@ repair_design
 # The clamps beside the partition join the pocket's group with the buffers,
 # since the legalizer keeps cells outside a group out of its region. They
 # stay movable from here on, because repair resizes some of them.
-if {$level eq "ferret_drs"} {
-    set_clamp_status PLACED
-}
 join_region_groups
 
 # Buffers that timing-driven placement left over a macro column may need more

@@ -82,6 +82,12 @@ if {$::env(GLOBAL_TIMING_DRIVEN)} {
     global_placement -density 0.6 -pad_left 1 -pad_right 1
 }
 
+# The clamps are legalized with the other cells. Left fixed off the rows,
+# they fail the supply gate's connectivity check on this database.
+if {$level eq "ferret_drs"} {
+    set_clamp_status PLACED
+}
+
 # Cells added since the grid need their supply pins joined
 global_connect
 
