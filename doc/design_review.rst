@@ -196,3 +196,83 @@ The area estimate itself did not hold. It assumed about three synthesized
 cells per flop, and the first synthesis gave about eight, because ASAP7 has
 no flop with an enable and every held register takes a mux per bit. The
 outline follows the measured area, and the tenant count was set to 48.
+
+4 Implementation findings
+=========================
+
+The findings below came from reading the routed layouts and the flow after
+run R26. Each is listed with its fix and the run that shows it. Runs R27 and
+R28 are partial runs on copies of run R26's build folder, so none of these
+fixes has yet been through one clean ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Finding
+     - Fix
+     - Shown by
+   * - IF-1
+     - The isolation clamps reached their pins only in the top's ECO.
+       Placement put always-on buffers between the partition's outputs and
+       the 334 clamps, so every database before the ECO broke the power
+       intent and was timed on a layout that the ECO then changed.
+     - The clamps are placed at their pins and the pin-to-clamp nets made
+       do-not-touch before global placement; the floorplan check holds
+       the clamp rule (within 10 um, alone, do-not-touch) on the placed
+       database, with a far clamp and a buffered clamp as its bad case.
+     - Run R27: 334 clamps within 10 um after detailed placement, through
+       the tree and global route. check-floorplan-chains-bad fails on both
+       bad clamps.
+   * - IF-2
+     - The partition's clock gate was moved two tree levels up by the top's
+       ECO, after global and detailed routing. The tree stage's own gate
+       placement found no gate in run R25, because tree buffers stood
+       between gate and pin. The ECO also routed every net again, which ran
+       7 nets into the partition past the slew limit (run R25).
+     - The tree stage removes the buffers between gate and pin, places an
+       ICGx2 beside the pin and taps the tree net that brings the pin 53 ps
+       after the top's register mean. The ECO only repairs, and routes the
+       changed nets and those of their neighbours.
+     - Run R27: pin at 391.1 ps against a target of 398.2 ps, slew 49.7
+       ps; tree stage setup +8.4 ps and hold +7.1 ps after repair (run
+       R25: -27.8 ps and +7.0 ps). The ECO's route is recorded with run
+       R27.
+   * - IF-3
+     - The partition's timing views read the link read data at least 14 ps
+       better than flat timing. The views were written with an ideal clock
+       edge at ``core_clk``, which made the first clock buffer 12.3 ps
+       fast in every arc. Their input checks carry no on-chip variation.
+     - Views take the top's clock slew at ``core_clk``. Paths into the
+       partition are judged by flat timing.
+     - On run R26's layout, top timing through the new SS view agrees with
+       flat timing within 1.1 ps on every ``link_read_data[6]`` path (WNS
+       -3.4 against -4.5 ps). Inputs read up to 23 ps optimistic (open).
+   * - IF-4
+     - The top's IR share was not shown to need its 'tool:' reason. Each of
+       the partition's seven M7 supply pins took its whole current to the
+       top's M8.
+     - M7 pins every 5.4 um (13 VDD and 14 VSS), which doubles the full
+       V7 arrays to the top's M8 (VDD_Q 112 to 208, VSS 119 to 238). Their
+       pitch, already the densest legal one, is now given explicitly.
+     - Run R28: the partition's own drop went from 0.333% to 0.258% (VDD)
+       and 0.259% (VSS) at sign-off, which read SIGNOFF PASS. The top's
+       share is an estimate with sign-off's scripts on run R26's layout
+       with the grids swapped: VDD_Q 2.06% and VSS 1.81%, against 2.99%
+       and 2.56%, so the 'tool:' row stays until a top sign-off run.
+   * - IF-5
+     - The top skipped its slew stage since DRT-1231 stopped it in run R18.
+     - The slew stage and the ECO route the cells that abut a changed cell
+       again, and a route that stops on DRT-1231 names the pin's net for up
+       to two more attempts. Global-route repair of the top takes a 30%
+       slew margin.
+     - The partition's slew stage with the new routing ended clean on run
+       R26's ECO database (5 buffers, 119 nets, 7 min). The top's is
+       recorded with run R27.
+   * - IF-6
+     - The requirements' 50,000 placed cells was an estimate that the
+       function exceeds at the smallest accepted tenant count.
+     - The specification, section 9.1, gives the requirement's figure, the
+       corrected planned size of about 117,000 placed cells and the reason.
+     - Runs R4 and R6 (117,332 placed cells at 48 tenants).

@@ -415,14 +415,14 @@ or cutting function to reach 50,000 is not acceptable. Area recovery by
 clock gating of the held registers is left to a later release. The figures
 compare as below.
 
-===============================  ============  ============  ============
-Figure                           Requirement   Plan          Measured
-===============================  ============  ============  ============
-Placed cells, both levels        about 50,000  about 117,000 117,332
-Synthesized cells, top           --            --            88,947
-Synthesized cells, partition     --            --            11,165
-Die                              --            --            59,497 um2
-===============================  ============  ============  ============
+===============================  ============  =============  ============
+Figure                           Requirement   Plan           Measured
+===============================  ============  =============  ============
+Placed cells, both levels        about 50,000  about 117,000  117,332
+Synthesized cells, top           --            --             88,947
+Synthesized cells, partition     --            --             11,165
+Die                              --            --             59,497 um2
+===============================  ============  =============  ============
 
 9.2 Port and loop timing
 ------------------------
@@ -567,33 +567,33 @@ request and status word against the transaction-level reference model
 (``model/ferret_model.sv``), which is written from the interface datasheet. Its
 runs are listed below. The random run uses two seeds.
 
-==========  ====================================================================
-Run         Covers
-==========  ====================================================================
-workload    peak workload over a steady window of at least 2,000 cycles, and
-            the activity for power
-visit_rate  one tenant, one request per visit, 8 queues, with a case whose
-            queues all sit in one cursor bank (DR-3, DR-4)
-latency     a doorbell on an idle queue of an idle scheduler
-random      random doorbells, configuration and back-pressure on both output
-            ports, including traffic to a single link bank (DR-11)
-config      quantum, weight and MRRS writes, WRR shares and extra quanta (DR-14)
-boundary    MRRS and page cuts, lengths at their limits, each refusal reason,
-            remaining-length carry (DR-16)
-power       VDD_Q off and on by the handshake, flushing, a pm reset during each
-            sequence, core resets swept over the cycles after a power request
-            rises or falls (DR-9, DR-12, DR-17)
-resets      a cold start at the shortest reset overlap, each reset alone in
-            mid-traffic and a transfer in the first cycle after it ends,
-            credits across a core reset, both resets during each sequence
-            (DR-6, DR-8, DR-17)
-mbist       March C- on all twelve macros, then normal traffic
-mbist_fault March C- with one stuck cell in link bank L6, reported with the
-            upper half on and not reported with it off, then normal traffic
-hazards     new head equal to the tail, link writes in flight to upper queues,
-            doorbells meeting visits, doorbells held off by one-bank visits
-            (DR-1, DR-2, DR-5, DR-15)
-==========  ====================================================================
+===========  ====================================================================
+Run          Covers
+===========  ====================================================================
+workload     peak workload over a steady window of at least 2,000 cycles, and
+             the activity for power
+visit_rate   one tenant, one request per visit, 8 queues, with a case whose
+             queues all sit in one cursor bank (DR-3, DR-4)
+latency      a doorbell on an idle queue of an idle scheduler
+random       random doorbells, configuration and back-pressure on both output
+             ports, including traffic to a single link bank (DR-11)
+config       quantum, weight and MRRS writes, WRR shares and extra quanta (DR-14)
+boundary     MRRS and page cuts, lengths at their limits, each refusal reason,
+             remaining-length carry (DR-16)
+power        VDD_Q off and on by the handshake, flushing, a pm reset during each
+             sequence, core resets swept over the cycles after a power request
+             rises or falls (DR-9, DR-12, DR-17)
+resets       a cold start at the shortest reset overlap, each reset alone in
+             mid-traffic and a transfer in the first cycle after it ends,
+             credits across a core reset, both resets during each sequence
+             (DR-6, DR-8, DR-17)
+mbist        March C- on all twelve macros, then normal traffic
+mbist_fault  March C- with one stuck cell in link bank L6, reported with the
+             upper half on and not reported with it off, then normal traffic
+hazards      new head equal to the tail, link writes in flight to upper queues,
+             doorbells meeting visits, doorbells held off by one-bank visits
+             (DR-1, DR-2, DR-5, DR-15)
+===========  ====================================================================
 
 The figures printed by the runs are listed below.
 

@@ -76,6 +76,9 @@ R25   51f1006  top        eco      -2.0        -0.002       -3.7         --     
 R25   51f1006  partition  final    +4.7        0            +10.2        0          0         48    1,535
 R25   51f1006  top        final    +9.6        0            +4.1         0          0         48    11,950
 R26   51f1006  top        final    +9.6        0            +4.1         0          0         48    11,950
+R27   fa50e4f  top        cts      +8.4        0            +7.1         --         --        48    --
+R27   fa50e4f  top        grouted  -17.5       -0.583       +4.3         0          --        48    --
+R28   e4c9dc9  partition  swap     +2.7        0            +29.3        --         0         48    --
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -204,3 +207,11 @@ mode and corner, with setup +9.6 ps at SS and hold +4.1 ps at FF at the
 top, as in its sign-off, and ``scan_out[18]`` and ``scan_out[19]``
 unconstrained in the top's shift mode (the integration datasheet, section
 9.1). handoff_readback.txt in this folder is its summary.
+
+Runs R27 and R28 try the flow changes of commits 58c868a to fa50e4f on
+copies of run R26's build folder (runs/r27_r28_flow.rst). Run R27 takes the
+top from its floorplan with the clamps at the partition's pins from global
+placement and the partition's clock gate set in the tree stage, against run
+R26's partition. Run R28 takes the partition from its grid stage with twice
+the M7 supply pins; its swap row is the swap stage's report, and its full
+``signoff run`` without --record read SIGNOFF PASS with 29 checks.
