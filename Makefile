@@ -154,6 +154,7 @@ ECO_MODES ?= shift func_qoff
 
 # Each repair session reads and rewrites eco_repair.odb
 define eco_top
+	$(call run_stage,$(1),$(2) ECO_PHASE=extract,flow/scripts/eco_top.tcl,eco_extract)
 	$(call run_stage,$(1),$(2) ECO_PHASE=func,flow/scripts/eco_top.tcl,eco_func)
 	$(foreach mode,$(ECO_MODES),$(call run_stage,$(1),$(2) ECO_PHASE=mode ECO_MODE=$(mode),flow/scripts/eco_top.tcl,eco_$(mode))
 	)

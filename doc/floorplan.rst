@@ -343,8 +343,11 @@ the ECO, and ``make ECO_SKIP=1`` passes a routed level on without one.
 
 The top's ECO (flow/scripts/eco_top.tcl) runs in sessions of its own,
 since a session holds one set of constraints. The first extracts the routed
-top and repairs slew, load, setup (15 ps of margin) and hold (5 ps) in
-``func``. The next two repair hold in ``shift``, which the functional
+top and saves nothing, because extraction drops the router's patches from
+the database, and a repair database written after it gave the route
+session 1.5 million markers in its first pass (run R27). The next repairs
+slew, load, setup (15 ps of margin) and hold (5 ps) in ``func`` on that
+extraction. The next two repair hold in ``shift``, which the functional
 constraints do not time on the ``pm_clk`` chain's scan input, and setup and
 hold in ``func_qoff``, both on the same extraction. Each keeps the global
 routes of the nets it changed and moves only new and resized cells. A last

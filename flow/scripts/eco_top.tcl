@@ -5,10 +5,11 @@
 # A session holds one set of constraints, so each mode is repaired in a
 # session of its own, and a last one routes the changed nets:
 #
-#   ECO_PHASE=func   extract the routed database, then repair slew, load,
-#                    setup and hold under the functional constraints
-#   ECO_PHASE=mode   repair setup and hold under mode ECO_MODE
-#   ECO_PHASE=route  route the nets that the repairs made or changed
+#   ECO_PHASE=extract  extract the routed database
+#   ECO_PHASE=func     repair slew, load, setup and hold under the functional
+#                      constraints on that extraction
+#   ECO_PHASE=mode     repair setup and hold under mode ECO_MODE
+#   ECO_PHASE=route    route the nets that the repairs made or changed
 #
 # Only new and resized cells move, and every other wire stays, since a
 # second route of every net ran the long nets into the partition past the
@@ -73,6 +74,19 @@ proc repair_layers {} {
 }
 
 switch $phase {
+    extract {
+        read_db $level_dir/routed.odb
+        set_parasitics
+
+        # Extracted parasitics, the same for both corners, as sign-off's
+        # timing reads one extraction at each corner. Extraction drops the
+        # router's patches from the database, so this session saves none: a
+        # repair database written after it gave the route session 1.5
+        # million markers in its first pass (run R27).
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $level_dir/eco_before.spef
+    }
     func {
         read_db $level_dir/routed.odb
         read_views SS FF
@@ -80,12 +94,6 @@ switch $phase {
         read_constraints $::env(FUNC_SDC)
         set_propagated_clock [all_clocks]
         set_parasitics
-
-        # Extracted parasitics, the same for both corners, as sign-off's
-        # timing reads one extraction at each corner
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $level_dir/eco_before.spef
         read_extraction
         eco_reports "routed, func, before repair"
 
@@ -141,6 +149,6 @@ switch $phase {
         save_stage eco
     }
     default {
-        error "ECO_PHASE must be func, mode or route"
+        error "ECO_PHASE must be extract, func, mode or route"
     }
 }
