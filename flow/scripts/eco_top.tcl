@@ -76,6 +76,7 @@ proc repair_layers {} {
 switch $phase {
     extract {
         read_db $level_dir/routed.odb
+        read_views SS
         set_parasitics
 
         # Extracted parasitics, the same for both corners, as sign-off's
