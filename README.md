@@ -76,6 +76,11 @@ doc/design_review.rst section 4):
   read-back (`make handoff-sdc`, `make handoff-readback`; run R26's set in
   runs/handoff_readback.txt).
 
+Run R27 took the top through its ECO and slew stage with these changes.
+The ECO repaired 78 cells and routed 1,216 nets with no marker after one
+DRT-1231 retry, the slew stage found no pin over the limit, and setup read
+-2.8 ps and hold +4.6 ps at SS before the swap stage, which was not run.
+
 Open:
 
 - A clean `make signoff` of the present commit, which is the only way to
