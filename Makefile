@@ -474,6 +474,22 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# The release bars on both levels' final databases as make signoff left
+# them, where an open item fails. Each level reports into a folder of its
+# own, so that the sign-off runs' reports, which the top's levels check
+# reads, stay as they are. The two runs go side by side.
+.PHONY: release-check
+release-check:
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	signoff run -j $(UPPER_CORES) signoff/ferret_upper.toml --release --out $(SIGNOFF_OUT)/ferret_upper.release \
+	    > $(SIGNOFF_OUT)/ferret_upper.release.log 2>&1 & upper=$$!; \
+	signoff run -j $(TOP_CORES) signoff/ferret_drs.toml --release --out $(SIGNOFF_OUT)/ferret_drs.release \
+	    > $(SIGNOFF_OUT)/ferret_drs.release.log 2>&1 || failed="$$failed ferret_drs"; \
+	wait $$upper || failed="$$failed ferret_upper"; \
+	tail -n 1 $(SIGNOFF_OUT)/ferret_upper.release.log $(SIGNOFF_OUT)/ferret_drs.release.log; \
+	if [ -n "$$failed" ]; then echo "release bars failed:$$failed"; exit 1; fi
+
 # -----------------------------------------------------------------------------
 # Layout pictures
 # -----------------------------------------------------------------------------
@@ -493,6 +509,14 @@ pictures-routed: $(UPPER_DIR)/final.def $(TOP_DIR)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(UPPER_DIR)/final.def -rd out=runs/ferret_upper_routed.png -rd width=300
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TOP_DIR)/final.def -rd lefs=$(UPPER_LEF) \
 	    -rd out=runs/ferret_drs_routed.png -rd width=800
+
+# The top's plan view from its final DEF: standard cells, SRAM macros, the
+# partition, the isolation clamps and the signal pins, each in a colour of
+# its own (the README's picture)
+.PHONY: picture-plan
+picture-plan: $(TOP_DIR)/final.def $(UPPER_LEF)
+	klayout -zz -r scripts/plan_picture.py -rd def_file=$(TOP_DIR)/final.def \
+	    -rd lefs="$(CELL_LEFS) $(ADDITIONAL_LEFS) $(UPPER_LEF)" -rd out=runs/ferret_drs_plan.png -rd width=800
 
 # -----------------------------------------------------------------------------
 # The test command

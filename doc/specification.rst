@@ -632,5 +632,6 @@ Floorplan check        outline, utilization, pin sides, channels, macro
                        orientation, chains and routing layers
 =====================  =======================================================
 
-The scan shift simulation is planned and not yet written. Results of all these
-runs are kept in the run records, and none is claimed here.
+Each script has a make target and a bad input that it must reject (the
+README lists them). Their results are kept in the run records, and none is
+claimed here.
