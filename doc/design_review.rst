@@ -201,9 +201,10 @@ outline follows the measured area, and the tenant count was set to 48.
 =========================
 
 The findings below came from reading the routed layouts and the flow after
-run R26. Each is listed with its fix and the run that shows it. Runs R27 and
-R28 are partial runs on copies of run R26's build folder, so none of these
-fixes has yet been through one clean ``make signoff``.
+run R26, and IF-7 and IF-8 from run R29. Each is listed with its fix and
+the run that shows it. Runs R27 and R28 are partial runs on copies of run
+R26's build folder; run R29 is ``make signoff`` from a clean clone of commit
+479f6a0, which holds the fixes of IF-1 to IF-6.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +277,32 @@ fixes has yet been through one clean ``make signoff``.
      - The specification, section 9.1, gives the requirement's figure, the
        corrected planned size of about 117,000 placed cells and the reason.
      - Runs R4 and R6 (117,332 placed cells at 48 tenants).
+   * - IF-7
+     - The slew stage puts each new buffer halfway between driver and
+       loads without looking at what stands there. In run R29, 22 of its
+       27 buffers fell on the link macro column (x from 150.9 to 161 um)
+       and were legalized 30 to 56 um away, west of the cursor column or
+       into the channel at y = 105 um, since every unchanged cell is locked.
+       These buffers drive cursor write nets into the partition. Setup at
+       SS fell from -16.2 to -62.8 ps and hold from +4.9 to -14.5 ps across
+       the stage, with the worst setup endpoints in ``u_tenant_lists``;
+       which changed wires worsened those paths was not read.
+     - Open. The buffer's point must be moved off any macro or partition
+       box, along the line to the loads, before legalization.
+     - Run R29: the swap stage took the top back to +8.0 ps setup and
+       +0.14 ps hold at sign-off (106 setup, 11 hold and 3 slew swaps).
+   * - IF-8
+     - The partition's views carry no on-chip variation, since
+       write_timing_model ignores derates, so the top's repair and
+       sign-off read the boundary better than flat timing does. In run
+       R29 flat timing misses setup by 6.3 ps at SS in func on 33 endpoints
+       from the partition's link SRAMs into ``u_tenant_lists/next``, and
+       hold by 11.0 ps at FF in func and shift on 13 endpoints from
+       ``u_tenant_lists`` into the link SRAMs' ``addr_in`` (50 ps hold time
+       of the typical-only view), where the top's sign-off reads +8.0 ps and
+       +0.14 ps.
+     - Open. The top's repair must see the boundary as flat timing does:
+       repair against the partition's netlist and parasitics, or a margin
+       on paths to and from the partition's pins equal to the derate on
+       the partition's side of each path.
+     - Run R29, ``make flat-timing`` (runs/r29_signoff.rst).

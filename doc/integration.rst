@@ -204,20 +204,34 @@ need no clamp.
 other, and ``pm_q_on_ack`` is asynchronous to both. Scan shifts both clocks
 at 100 MHz. The partition's clock is ``core_clk`` through the clock gate
 ``u_upper_clock_gate`` on the always-on side. The clock figures of the final
-layout are listed below, propagated at SS on extracted parasitics.
+layout are listed below: the late arrival at SS on extracted parasitics,
+with the specified on-chip variation, at the clock pins of the registers on
+port paths of the top (run R29, ``make clock-report``).
 
-=========  ========  ===================================  ===================================
-Clock      Period    Insertion delay, port registers      Skew, port registers
-=========  ========  ===================================  ===================================
-core_clk   1.111 ns  figure from the release run          figure from the release run
-                     (run RNN)                            (run RNN)
-pm_clk     20 ns     figure from the release run          figure from the release run
-                     (run RNN)                            (run RNN)
-=========  ========  ===================================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 40 38
 
-The insertion delay is the mean arrival at the clock pins of the registers
-on port paths, between their early and late arrival. ``make clock-report``
-writes it for each level's final database.
+   * - Clock
+     - Period
+     - Insertion delay, port registers
+     - Spread, port registers
+   * - core_clk
+     - 1.111 ns
+     - mean 318.2 ps (307.9 to 372.6 ps, 637 pins)
+     - 64.7 ps, of which the partition's clock pin at 372.6 ps is the
+       latest
+   * - pm_clk
+     - 20 ns
+     - mean 86.2 ps (85.2 to 88.9 ps, 9 pins)
+     - 3.7 ps
+
+Inside the partition, whose clock pin the top drives at 372.6 ps, the port
+registers see a further 170.5 to 209.0 ps (mean 179.3 ps) at the same
+corner. Sign-off's clocks check reads the top's mean register arrival of
+``core_clk`` at 297.8, 222.0 and 179.0 ps at SS, TT and FF, and of
+``pm_clk`` at 81.1, 58.1 and 45.7 ps. ``make clock-report`` writes the
+table above for each level's final database.
 
 7 Port budgets
 ==============
@@ -356,4 +370,61 @@ that the views and the netlist do not share, and a supply pin without a
 shape. The top's LEF of run R26 had no shape on VDD and VSS, because the
 abstract kept the supply pins to M7, where only the partition has its
 straps. The abstract stage now keeps the top's supply pins on M9. The
-summary of the release run is kept with the run records (run RNN).
+summary of run R29's set is runs/handoff_readback.txt.
+
+12 Analyses
+===========
+
+The analyses that the requirements ask of the block are listed below, each
+with its run. All come from run R29 (``make signoff`` from a clean clone of
+commit 479f6a0, recorded in runs/r29_signoff.rst). Power and IR drop rest
+on the SRAMs' estimated power, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Analysis
+     - Result
+     - Source
+   * - Static IR drop, partition
+     - VDD 0.258%, VSS 0.259% at peak-workload power, against its 0.4%
+       share
+     - sign-off's ir check, partition
+   * - Static IR drop, top
+     - VDD 1.222%, VSS 1.811%, VDD_Q 2.061% at peak-workload power,
+       against the 2.0% share; VDD_Q is over on sign-off's check, which
+       lets the partition's current in at one node of each supply strap
+       (an open 'tool:' item)
+     - sign-off's ir check, top
+   * - Static IR drop, stand-in for the top
+     - VDD_Q 0.139%, VSS 0.789%, with the partition's current let in every
+       5.4 um of its straps
+     - ``make ir-distributed``
+   * - Static IR drop, both levels at 1.25 times peak
+     - VDD_Q 2.899% and VSS 2.588% from sign-off's figures, 0.496% and
+       1.311% from the stand-in, against 3%
+     - ``make ir-sum``, ``make ir-distributed``
+   * - Domain-off four-state run
+     - pass: with VDD_Q off every clamp output is 0 and the partition's
+       unknown outputs go no further; after each of two power-ups with
+       reconfiguration, queues in every upper link bank and both halves of
+       both upper cursor banks are scheduled correctly
+     - ``make check-domain-off`` on both final netlists
+   * - Four-state run after a cold start
+     - pass: no control output unknown in 400 cycles
+     - ``make check-xprop``
+   * - Memory BIST on all twelve macros
+     - pass: the bench's mbist run (with and without the upper half) and
+       its mbist_fault run (one stuck cell found) pass on the final
+       netlists of both levels
+     - sign-off's gatesim check, both levels
+   * - Scan shift
+     - pass: each of the 20 chains shifts at its listed length through the
+       final netlists, with ``pm_q_on_req`` high through shift and capture
+     - ``make check-scan``
+   * - Flat timing
+     - fails: setup -6.3 ps at SS in func on 33 link read data endpoints,
+       hold -11.0 ps at FF in func and shift on 13 link SRAM address
+       inputs; every other mode and corner passes
+     - ``make flat-timing``

@@ -79,6 +79,10 @@ R26   51f1006  top        final    +9.6        0            +4.1         0      
 R27   fa50e4f  top        cts      +8.4        0            +7.1         --         --        48    --
 R27   fa50e4f  top        grouted  -17.5       -0.583       +4.3         0          --        48    --
 R28   e4c9dc9  partition  swap     +2.7        0            +29.3        --         0         48    --
+R29   479f6a0  top        cts      +10.7       0            +6.9         --         --        48    --
+R29   479f6a0  top        grouted  -10.7       -0.094       +2.3         0          --        48    --
+R29   479f6a0  partition  final    +5.3        0            +10.5        0          0         48    1,534
+R29   479f6a0  top        final    +8.0        0            +0.1         0          0         48    11,886
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -191,9 +195,7 @@ end to end (03:41 to 07:25): the top read SIGNOFF FAIL, failed electrical
 on 7 slew pins, with ir open. Run R26 took run R25's build folder through
 the swap stage of commit 5f15395, which swaps the Vt of drivers over the
 slew limit, the final stages, both levels' sign-off runs and the own
-checks. ferret_drs_routed.png is run R26's final layout, made by
-scripts/layout_picture.py; ferret_upper_routed.png, made again from run
-R26's partition, did not change.
+checks.
 
 Run R26's views were also taken through the hand-off targets on a copy of
 its build folder (final databases, netlists, parasitics and views only),
@@ -206,7 +208,7 @@ as a failure. ``make handoff-readback`` on that set passed in every level,
 mode and corner, with setup +9.6 ps at SS and hold +4.1 ps at FF at the
 top, as in its sign-off, and ``scan_out[18]`` and ``scan_out[19]``
 unconstrained in the top's shift mode (the integration datasheet, section
-9.1). handoff_readback.txt in this folder is its summary.
+9.1).
 
 Runs R27 and R28 try the flow changes of commits 58c868a to fa50e4f on
 copies of run R26's build folder (runs/r27_r28_flow.rst). Run R27 takes the
@@ -215,3 +217,18 @@ placement and the partition's clock gate set in the tree stage, against run
 R26's partition. Run R28 takes the partition from its grid stage with twice
 the M7 supply pins; its swap row is the swap stage's report, and its full
 ``signoff run`` without --record read SIGNOFF PASS with 29 checks.
+
+Run R29 is ``make signoff`` from a clean clone of commit 479f6a0, the first
+with the fixes of runs R27 and R28 together (runs/r29_signoff.rst). The
+partition read SIGNOFF PASS. The top's run failed only on a pending row
+with nothing left under it, and read ir open on VDD_Q (2.061%) once the row
+was removed. Flat timing misses setup by 6.3 ps at SS and hold by 11.0 ps
+at FF on boundary paths, which the partition's views, without on-chip
+variation, read better. Every other own check passed.
+Its hand-off set (``make HANDOFF_BUILT=1 handoff-sdc handoff-set
+handoff-readback`` in run R29's build folder) read back clean in every
+level, mode and corner, with the sign-off figures, and with ``scan_out[18]``
+and ``scan_out[19]`` unconstrained in the top's shift mode;
+handoff_readback.txt in this folder is its summary. ferret_drs_routed.png,
+ferret_upper_routed.png (``make pictures-routed``) and ferret_drs_plan.png
+(``make picture-plan``) are run R29's final layouts.

@@ -13,90 +13,88 @@ is built in ASAP7 at 900 MHz as two levels: the always-on top `ferret_drs` on
 VDD and the hardened partition `ferret_upper` (queues 1,024 to 2,047) on the
 switched rail VDD_Q.
 
-![Routed top level](runs/ferret_drs_routed.png)
+![Top level by cell kind](runs/ferret_drs_plan.png)
 
-The picture shows the routed top level `ferret_drs` of run R26 (made by
-scripts/layout_picture.py from its final DEF, with the partition drawn from
-its LEF): the always-on logic on the west, the link and cursor macro columns
-in the middle, the isolation clamps along the partition's west edge, and the
-partition `ferret_upper` on the east under the top's M7 to M9 grid. Signal
-pins sit on the west (ingress and status), north (DMA) and south (clock,
-reset, power handshake and test) edges. Run histories are in runs/runs.rst.
+The picture shows the routed top level `ferret_drs` of run R29 by cell kind
+(`make picture-plan`, scripts/plan_picture.py, from its final DEF): standard
+cells grey, the SRAM macro columns yellow (cursor banks C0 and C1, then link
+banks L0 to L3), the partition `ferret_upper` blue on the east, its 334
+isolation clamps red along the partition's west edge, and the signal pins
+black on the west (ingress and status), north (DMA) and south (clock,
+reset, power handshake and test) edges. Clamps and pins are drawn 2 um
+square so that they show at this size. Run histories are in runs/runs.rst.
+
+## Release
+
+Release 1.0 is not declared. Its candidate is run R29, one `make signoff`
+from a clean clone of commit 479f6a0 (runs/r29_signoff.rst), and it stops on
+two items: flat timing across both levels misses setup by 6.3 ps and hold
+by 11.0 ps on boundary paths, and the top's VDD_Q drop reads 2.061% against
+its 2.0% share on sign-off's own ir check. `make release-check` on run R29's
+databases read SIGNOFF PASS for the partition and SIGNOFF FAIL for the top
+on ir alone.
 
 ## Targets and results
 
-The last complete sign-off of both levels is run R26 (the build of run R25,
-`make signoff` from a clean clone of commit 009c2d8, taken through the swap
-stage of commit 5f15395; runs/r24_r25_clamps.rst). The flow has changed
-since (runs R27 and R28, runs/r27_r28_flow.rst), and no clean `make signoff`
-of the present commit exists yet. Every slack through a macro is an
-estimate, because the SRAM views are typical only.
+All figures are from run R29 (commit 479f6a0; the top's sign-off run again
+at commit 571b1b1 on the same build folder, after its stale pending row was
+removed). Every slack through a macro, and power and IR drop, are
+estimates, because the SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Requests per cycle (8 or more active queues) | 1.0 | 1.0 | bench workload run |
 | Cycles between visit starts | 2.0 at most | 2.0 | bench visit_rate run |
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
-| Setup and hold, partition, every mode and corner | no negative slack | +4.7 ps, +10.2 ps (run R28 with the new grid: SIGNOFF PASS) | sign-off, run R26 |
-| Setup and hold, top, every mode and corner | no negative slack | +9.6 ps, +4.1 ps | sign-off, run R26 |
-| Setup and hold, flat across both levels | no negative slack | setup -4.5 ps at SS in func on 3 endpoints into `u_tenant_lists/head_shadow[*][6]` (miss); hold +4.1 ps | `make flat-timing`, run R26 |
-| Routed design rules | clean | clean at both levels | sign-off, run R26 |
-| Slew, capacitance and fanout | within limits | partition within limits; top 1 pin over (place19404/Y 0.3325 ns against 0.32 ns, pending row) | sign-off, run R26 |
-| Static IR drop, partition share | 0.4% | 0.333% (run R28 with the new grid: 0.258% VDD, 0.259% VSS) | sign-off, runs R26 and R28 |
-| Static IR drop, top share and sum | 2.0%, sum 2.4% at peak (3% at 1.25 times) | sign-off 2.99% VDD_Q and 2.56% VSS ('tool:' row); stand-in `make ir-distributed` passes (sums 0.561% and 1.255% at peak); with the new grid an estimate reads 2.06% and 1.81%, sums 2.32% and 2.07% | sign-off run R26, run R28 estimate |
-| Placed cells, both levels | about 50,000 (planned size corrected to about 117,000, specification section 9.1) | 117,332 | run R6, 48 tenants |
-| Die area | 59,500 um2 top, 13,405 um2 partition at most | 59,497 um2, 13,404 um2 | RTL freeze |
-| SLVT share | 28% of cells at most | 21.4% of both levels | `make check-slvt`, run R26 |
-| Mutants caught (sign-off bar 85% of 30) | 26 of 30 | partition 26, top 27 | sign-off, runs R21 and R22 |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make ci` |
-| Scan shift, four-state and domain-off runs | pass | pass on run R26's final netlists (20 chains, longest 644; 334 clamps at their pins) | own checks, run R26 |
+| Setup and hold, partition, every mode and corner | no negative slack | +5.3 ps, +10.5 ps | sign-off: SIGNOFF PASS |
+| Setup and hold, top, every mode and corner | no negative slack | +8.0 ps, +0.14 ps | sign-off (through the partition's views) |
+| Setup and hold, flat across both levels | no negative slack | setup -6.3 ps at SS in func (33 endpoints, link read data into `u_tenant_lists/next`); hold -11.0 ps at FF in func and shift (13 endpoints, `u_tenant_lists` into link SRAM `addr_in`) (miss) | `make flat-timing` |
+| Routed design rules, LVS | clean | clean at both levels | sign-off |
+| Slew, capacitance and fanout | within limits | within limits at both levels | sign-off |
+| Static IR drop, partition share | 0.4% | 0.258% VDD, 0.259% VSS | sign-off |
+| Static IR drop, top share | 2.0% | VDD 1.222%, VSS 1.811%, VDD_Q 2.061% (over, 'tool:' row); stand-in `make ir-distributed` 0.139% VDD_Q, 0.789% VSS | sign-off, stand-in |
+| Static IR drop, both levels summed | 2.4% at peak, 3% at 1.25 times | VDD_Q 2.319% and 2.899%, VSS 2.070% and 2.588% | `make ir-sum` on sign-off's figures |
+| Placed cells, both levels | about 50,000 (planned size corrected to about 117,000, specification section 9.1) | 91,974 top and 13,096 partition by sign-off's placed_cells count (run R6 counted 117,332 with ties and buffers; pending row) | sign-off |
+| Die area | 59,500 um2 top, 13,405 um2 partition at most | 59,497 um2, 13,404 um2 | sign-off goals |
+| SLVT share | 28% of cells at most | 20.9% at each level | `make check-slvt` |
+| Mutants caught (sign-off bar 85% of 30) | 26 of 30 | partition 86.7%, top 90.0% | sign-off |
+| Coverage | 90% of lines and branches | top 100% lines, 99.7% branches; partition 100%, 100% | sign-off |
+| Scan shift, four-state and domain-off runs | pass | pass on the final netlists (20 chains, longest 644; 334 clamps at their pins) | own checks |
 
 ## Status
 
-Signed off: the partition `ferret_upper` (SIGNOFF PASS in runs R25, R26 and,
-with the new supply grid, R28). Not signed off: the top `ferret_drs`, whose
-last recorded run read SIGNOFF OPEN with 27 checks passed and electrical and
-ir open on their pending rows (run R26, re-run at commit 1ef349f).
-
-Changed since run R26, each shown on a partial run (runs/r27_r28_flow.rst,
-doc/design_review.rst section 4):
-
-- The isolation clamps stand at the partition's pins from global placement
-  on, on do-not-touch nets, and the floorplan check holds that rule.
-- The tree stage sets the partition's clock gate beside its pin at the
-  useful-skew point of runs R25 and R26, and the top's ECO no longer moves
-  it. The ECO only repairs and routes the changed nets and their
-  neighbours, and the top runs its slew stage again, with a retry on
-  DRT-1231.
-- The partition's timing views take the top's clock slew at `core_clk`,
-  which removes 12.3 of the 14.1 ps by which they read the link read data
-  better than flat timing.
-- The partition has twice the M7 supply pins.
-- The hand-off set has stand-alone SDC files for each mode and corner and a
-  read-back (`make handoff-sdc`, `make handoff-readback`; run R26's set in
-  runs/handoff_readback.txt).
-
-Run R27 took the top through its ECO and slew stage with these changes.
-The ECO repaired 78 cells and routed 1,216 nets with no marker after one
-DRT-1231 retry, the slew stage found no pin over the limit, and setup read
--2.8 ps and hold +4.6 ps at SS before the swap stage, which was not run.
+Signed off: the partition `ferret_upper` (SIGNOFF PASS in run R29, and under
+the release bars). Not signed off: the top `ferret_drs`, whose sign-off
+reads SIGNOFF OPEN with only ir open on its 'tool:' row (run R29 again at
+commit 571b1b1). Closed by run R29: the top's slew pin of run R26, the
+clamps at their pins from global placement on, the partition's clock gate
+set in the tree stage, the ECO that routes only what it changed, the top's
+slew stage, and one clean `make signoff` at one commit. Run R29's hand-off
+set (`make handoff-set`) read back clean in every level, mode and corner
+with the sign-off figures (runs/handoff_readback.txt).
 
 Open:
 
-- A clean `make signoff` of the present commit, which is the only way to
-  sign off the changes above together.
-- Electrical (top): one slew pin in run R26, to be mended by the top's slew
-  stage.
-- IR (top): the 'tool:' row stands. The estimate with the new grid still
-  reads VDD_Q 2.06% against the 2.0% share.
-- Flat setup (-4.5 ps in run R26). The views now show the link read data's
-  real slack to the top's repair, which was blind to it before.
-- The views' input checks carry no on-chip variation and read the top's
-  paths into the partition up to 23 ps optimistic; flat timing judges them.
-- The ECO's repeatability between runs R24 and R25 (115 against 119
-  repaired nets) is not explained.
-- Size: 117,332 placed cells against the requirements' 50,000 (pending row;
-  the corrected plan is about 117,000).
+- Flat timing: setup -6.3 ps and hold -11.0 ps on boundary paths. The
+  partition's views carry no on-chip variation (write_timing_model ignores
+  derates), so the top's repair and sign-off read the boundary better than
+  flat timing does (worst +8.0 ps setup and +0.14 ps hold), and no stage
+  repairs against flat timing (doc/design_review.rst, IF-8).
+- IR (top): VDD_Q 2.061% against the 2.0% share on sign-off's ir, which
+  lets the partition's current in at one node a strap ('tool:' row). The
+  sum with the partition is within the requirements' limit, and the
+  stand-in passes.
+- The slew stage places buffers on macros, and legalization moved 22 of 27
+  of them 30 to 56 um in run R29 (IF-7). The swap stage recovered the
+  timing.
+- The top's hold margin at sign-off is +0.14 ps.
+- The views' input checks read the top's paths into the partition up to
+  23 ps optimistic (run R26 study); flat timing judges them.
+- Size: above the requirements' 50,000 placed cells (pending row; the
+  corrected plan is about 117,000).
+- The hand-off's top shift SDC leaves `scan_out[18]` and `scan_out[19]`
+  unconstrained, since the partition's views have no arc to them (the
+  integration datasheet, section 9.1).
 
 ## RTL freeze
 
@@ -140,6 +138,8 @@ checks on their bad inputs (chains and bumps, SLVT share, IR sum), and
 | `make handoff-sdc` | an SDC for each mode and corner of both levels that reads nothing else, with the port budgets as plain delays counted from the clock arrival on the final database, each checked to give the port paths the worst slack of the committed constraints (flow/handoff.mk; `-bad` twin) |
 | `make handoff-set` | the views of `make handoff` with those SDC files, the scan chain lists and the UPF into build/handoff (`HANDOFF_BUILT=1` takes a build folder's final views as they stand) |
 | `make handoff-readback` | the hand-off set read as chip integration reads it, for each level, mode and corner, with a summary in build/flow/handoff_readback/readback.txt (`-bad` twin) |
+| `make release-check` | `signoff run --release` on both levels' final databases, each into a folder of its own |
+| `make picture-plan` | the top's plan view by cell kind into runs/ferret_drs_plan.png |
 | `make signoff` | `make signoff-build` with the partition's `signoff run --record` beside the top's routing, then the top's `signoff run --record` and the own checks (`SIGNOFF_FLAGS` gives other flags) |
 | `make check-scan`, `check-xprop`, `check-domain-off`, `check-slvt`, `check-floorplan` | the own checks, each with a `-bad` twin that must fail |
 | `make flat-timing`, `make ir-sum` | flat timing across both levels and the summed IR drop, from the sign-off runs |
