@@ -300,7 +300,12 @@ R26's build folder; run R29 is ``make signoff`` from a clean clone of commit
        hold by 11.0 ps at FF in func and shift on 13 endpoints from
        ``u_tenant_lists`` into the link SRAMs' ``addr_in`` (50 ps hold time
        of the typical-only view), where the top's sign-off reads +8.0 ps and
-       +0.14 ps.
+       +0.14 ps. On the worst setup path (``link_read_data[133]`` into
+       ``u_tenant_lists/next[45][8]``, SS) the 14.2 ps lie between the
+       partition's output buffer and the clamp's output: flat timing reads
+       ``u_upper/output556/Y`` at 931.5 ps and the clamp's output at
+       1012.8 ps, the view reads the pin at 934.9 ps and the clamp's output
+       at 998.6 ps, and the paths agree from there to the register.
      - Open. The top's repair must see the boundary as flat timing does:
        repair against the partition's netlist and parasitics, or a margin
        on paths to and from the partition's pins equal to the derate on

@@ -160,7 +160,14 @@ Flat timing, worst paths (build/flow/flat_timing):
   sign-off reads +0.14 ps worst.
 
 Both are boundary paths, where the views carry no on-chip variation (the
-design review, section 4, IF-8).
+design review, section 4, IF-8). The top timed through the partition's SS
+view in OpenSTA (run R29's final netlist and SPEF, constraints of func)
+reads the worst setup path's endpoint at +8.0 ps, as sign-off does. The
+14.2 ps between the two readings lie between the partition's output buffer
+and the clamp's output: flat timing has ``u_upper/output556/Y`` at 931.5
+ps and the clamp's output at 1012.8 ps; the view has the pin at 934.9 ps
+(slew 89.8 ps, load 15.9 fF) and the clamp's output at 998.6 ps. The hold
+paths were not compared arc by arc.
 
 6 Before and after by class
 ===========================
