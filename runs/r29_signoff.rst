@@ -166,8 +166,15 @@ reads the worst setup path's endpoint at +8.0 ps, as sign-off does. The
 14.2 ps between the two readings lie between the partition's output buffer
 and the clamp's output: flat timing has ``u_upper/output556/Y`` at 931.5
 ps and the clamp's output at 1012.8 ps; the view has the pin at 934.9 ps
-(slew 89.8 ps, load 15.9 fF) and the clamp's output at 998.6 ps. The hold
-paths were not compared arc by arc.
+(slew 89.8 ps, load 15.9 fF) and the clamp's output at 998.6 ps. The worst
+hold path, timed the same way through the FF view, reads +4.3 ps where flat
+timing reads -11.0 ps. The view's hold arc at ``link_read_enable[0]`` is
+81.7 ps after the partition's clock pin, where flat timing's partition side
+of that path (capture clock 117.3 ps past the pin, late; SRAM hold 50 ps;
+data 77.4 ps from the pin to ``addr_in[7]``, early) makes 89.9 ps. The
+8.2 ps between the two are of the size of the derates that the view leaves
+out, 1.05 late on that clock and 0.95 early on that data (about 9.5 ps);
+the rest of the 15.3 ps was not traced.
 
 6 Before and after by class
 ===========================
