@@ -7,6 +7,7 @@ source flow/scripts/setup.tcl
 read_db $level_dir/scan.odb
 read_views SS FF
 read_constraints $::env(FUNC_SDC)
+boundary_margins $::env(FUNC_SDC)
 set_parasitics
 
 # The platform's clock wire estimate is M2-like. The tree is routed on M5.
@@ -137,6 +138,7 @@ foreach entry $sram_clocks {
 # read again now that the tree exists
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+boundary_margins $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # The block's registers are clocked about 178 ps after its clock pin (run

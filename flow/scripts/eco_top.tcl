@@ -93,6 +93,7 @@ switch $phase {
         read_views SS FF
         set ::clock_tree_built 1
         read_constraints $::env(FUNC_SDC)
+        boundary_margins $::env(FUNC_SDC)
         set_propagated_clock [all_clocks]
         set_parasitics
         read_extraction
@@ -124,6 +125,7 @@ switch $phase {
         read_views SS FF
         set ::clock_tree_built 1
         read_constraints constraints/$level.$mode.sdc
+        boundary_margins constraints/$level.$mode.sdc
         set_propagated_clock [all_clocks]
         set_parasitics
         estimate_and_read_extraction

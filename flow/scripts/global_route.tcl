@@ -8,6 +8,7 @@ read_db $level_dir/cts.odb
 read_views SS FF
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+boundary_margins $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 # The scan enable is held in every mode, low in func and high in shift, so

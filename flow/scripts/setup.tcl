@@ -59,6 +59,47 @@ proc read_constraints {sdc} {
     read_sdc $sdc
 }
 
+# Boundary margins of the top's repair sessions (design review, section 4,
+# IF-8). The partition's timing views carry no on-chip variation, since
+# write_timing_model ignores derates, and their output slew is better than
+# flat timing's at the clamps. In run R29 flat timing read the boundary worse
+# than the views by up to 15.3 ps on hold into the partition's inputs (the
+# worst flat path: +4.3 ps through the FF view, -11.0 ps flat) and 14.2 ps on
+# setup out of its outputs (link read data, 510.9 ps clock-to-output arc).
+# The repair sessions of the top therefore time the partition's pins as
+# follows, and sign-off, which reads the committed constraints alone, sees
+# these margins as slack:
+#   - checks at the partition's input pins: the clock uncertainty at its
+#     clock pin is the constraints' own plus 16 ps for hold and 5 ps for
+#     setup (a pin's uncertainty replaces the clock's in OpenSTA);
+#   - the partition's delay arcs: a late derate of 1.09 in place of 1.05,
+#     20.4 ps on the 510.9 ps arc of run R29's worst flat setup path.
+# Stage reports and sign-off do not apply them. No-op for the partition.
+set boundary_hold_margin  16
+set boundary_setup_margin 5
+set boundary_late_derate  1.09
+proc boundary_margins {sdc} {
+    global level boundary_hold_margin boundary_setup_margin boundary_late_derate
+    if {$level ne "ferret_drs"} return
+    # The constraints' uncertainty, read from the mode's file
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    foreach check {setup hold} {
+        if {![regexp "set_clock_uncertainty\\s+-$check\\s+(\[0-9.\]+)" $text -> value($check)]} {
+            error "boundary_margins: no $check uncertainty in $sdc"
+        }
+    }
+    set clock_pin [get_pins u_upper/core_clk]
+    set_clock_uncertainty -hold  [expr {$value(hold) + $boundary_hold_margin}] $clock_pin
+    set_clock_uncertainty -setup [expr {$value(setup) + $boundary_setup_margin}] $clock_pin
+    set_timing_derate -late -cell_delay $boundary_late_derate [get_cells u_upper]
+    puts "boundary margins: u_upper/core_clk uncertainty setup\
+        [expr {$value(setup) + $boundary_setup_margin}] ps, hold\
+        [expr {$value(hold) + $boundary_hold_margin}] ps; u_upper late derate\
+        $boundary_late_derate"
+}
+
 proc set_parasitics {} {
     global platform
     source $platform/setRC.tcl

@@ -18,6 +18,7 @@ read_db $level_dir/$source_stage.odb
 read_views SS FF
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+boundary_margins $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_parasitics
 
@@ -127,6 +128,36 @@ proc pin_location {name} {
     return [list [microns $x] [microns $y]]
 }
 
+# Boxes of the macros and of the partition, each widened by 2 um, where no
+# buffer can stand (design review, section 4, IF-7: in run R29, 22 of 27
+# buffers fell on the link macro column and were legalized 30 to 56 um away)
+set block_boxes {}
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend block_boxes [list [expr {[microns [$box xMin]] - 2.0}] [expr {[microns [$box yMin]] - 2.0}] \
+        [expr {[microns [$box xMax]] + 2.0}] [expr {[microns [$box yMax]] + 2.0}]]
+}
+proc on_block {x y} {
+    foreach box $::block_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
+# The buffer's point: halfway from driver to loads, or else the point nearest
+# to halfway on the line from driver to loads that stands clear of every box,
+# the loads' side first at equal distance
+proc buffer_point {driver_x driver_y centre_x centre_y} {
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16 17 -17 18 -18 19 -19 20 -20 21 -21 22 -22 23 -23 24 -24} {
+        set t [expr {0.5 + 0.02 * $step}]
+        set x [expr {$driver_x + $t * ($centre_x - $driver_x)}]
+        set y [expr {$driver_y + $t * ($centre_y - $driver_y)}]
+        if {![on_block $x $y]} { return [list $x $y] }
+    }
+    return [list [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]]
+}
+
 set index 0
 foreach net [lsort [array names violating_loads]] {
     if {[[[block] findNet $net] isDoNotTouch]} {
@@ -180,8 +211,10 @@ foreach net [lsort [array names violating_loads]] {
     }
     # A wide net keeps a driver as strong as the one that it had
     set buffer_cell [expr {[llength $moved] > 8 ? "BUFx12f_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
-    set x [expr {($driver_x + $centre_x) / 2}]
-    set y [expr {($driver_y + $centre_y) / 2}]
+    lassign [buffer_point $driver_x $driver_y $centre_x $centre_y] x y
+    if {[on_block $x $y]} {
+        puts "slew repair: net $net, no point clear of the macros on the line to its loads"
+    }
     insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $moved \
         -location [list $x $y] -buffer_name slew_buffer_$index -net_name slew_net_$index
     puts "slew repair: net $net, [llength $moved] loads to slew_buffer_$index ($buffer_cell) at ($x, $y)"

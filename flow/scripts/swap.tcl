@@ -29,6 +29,7 @@ if {[info exists ::env(SWAP_APPLY)]} {
 read_views SS FF
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+boundary_margins $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_parasitics
 
