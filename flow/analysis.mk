@@ -57,6 +57,28 @@ flat-timing-placed:
 	    > $(FLAT_VIEWS)/ferret_drs.log 2>&1
 	$(call flat_timing,$(FLAT_VIEWS)/ferret_drs,$(FLAT_VIEWS)/ferret_upper,estimated,$(FLAT_PLACED_DIR))
 
+# Flat timing's worst boundary paths of each mode and corner, timed again
+# through the partition's view of the corner on the top's final netlist and
+# parasitics, as the top's sign-off reads them (design review, IF-8). A
+# report, not a check: it fails only where a run cannot be made.
+BOUNDARY_DIR ?= $(BUILD)/boundary_compare
+
+.PHONY: boundary-compare
+boundary-compare:
+	rm -rf $(BOUNDARY_DIR)
+	mkdir -p $(BOUNDARY_DIR)
+	@failed=""; \
+	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	    run=$${mode}_$$corner; \
+	    CORNER=$$corner MODE=$$mode TOP_OUT=$(FLAT_TOP_OUT) FLAT_DIR=$(FLAT_DIR) REPORT_DIR=$(BOUNDARY_DIR) \
+	        UPPER_VIEW=$(abspath $(UPPER_DIR))/ferret_upper_$$corner.lib \
+	        $(STA) scripts/boundary_views.tcl > $(BOUNDARY_DIR)/$$run.log 2>&1; \
+	    status=$$?; \
+	    tail -n 1 $(BOUNDARY_DIR)/$$run.txt 2>/dev/null | grep -q '^DONE' && [ $$status -eq 0 ] || failed="$$failed $$run"; \
+	    tail -n 1 $(BOUNDARY_DIR)/$$run.txt 2>/dev/null || echo "FAIL $$run: sta stopped, see $(BOUNDARY_DIR)/$$run.log"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "boundary comparison could not run:$$failed"; exit 1; fi
+
 # The script must stop on a missing SPEF and on a partition netlist that does
 # not link, each with its own message. Two small netlists stand in for the
 # levels, since neither case reaches the parasitics.

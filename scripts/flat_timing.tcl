@@ -220,6 +220,44 @@ dict for {name pins} $boundary {
     lappend lines [format "%-13s hold  %s" $name [worst_path min -through $pins]]
 }
 
+# The worst 20 boundary paths of each check, for make boundary-compare, which
+# times them again through the partition's views. Each line names the path's
+# start, its last pin on the top before the partition (paths in) or its first
+# pin on the top after it (paths out), and its end.
+proc inside {pin} { string match u_upper/* [get_full_name $pin] }
+set handle [open $report_dir/${mode}_${corner}_boundary.txt w]
+foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $delay -through [get_pins u_upper/*] \
+        -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+    foreach end $ends {
+        set pins {}
+        foreach point [get_property $end points] {
+            lappend pins [get_property $point pin]
+        }
+        set start [lindex $pins 0]
+        set finish [lindex $pins end]
+        if {![inside $start] && [inside $finish]} {
+            set direction in
+            set top_pin {}
+            foreach pin $pins {
+                if {[inside $pin]} break
+                set top_pin $pin
+            }
+        } elseif {[inside $start] && ![inside $finish]} {
+            set direction out
+            set top_pin {}
+            foreach pin $pins {
+                if {![inside $pin]} { set top_pin $pin; break }
+            }
+        } else {
+            continue
+        }
+        puts $handle [list $check [ps [$end slack]] $direction [get_full_name $start] \
+            [get_full_name $top_pin] [get_full_name $finish]]
+    }
+}
+close $handle
+
 # -----------------------------------------------------------------------------
 # Clock arrival at both levels
 # -----------------------------------------------------------------------------
