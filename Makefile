@@ -436,18 +436,22 @@ SIGNOFF_FLAGS ?= --record
 # Both levels to GDS and their views from a clean checkout: the partition
 # through its tree, whose timing views let the top start; the partition to
 # its final stage (and, with SIGNOFF_BESIDE=1, its sign-off run) beside the
-# top to its slew stage, which reads only the partition's pin loads; then
-# the partition's final views, the top's Vt swaps and final stage, and
-# every hand-off view.
+# top to its detailed route; then the partition's final views, and the top's
+# ECO, slew stage, Vt swaps and final stage on them, and every hand-off view.
+# In run R30 the top's ECO and slew stage ran on the tree stage's views; on
+# the final views the swap stage then read hold at -30.3 ps where the slew
+# stage had read +4.4 ps, and three pins over the slew limit where it had
+# read none, and Vt swaps left -15.5 ps and two of the pins.
 .PHONY: signoff-build
 signoff-build:
 	$(MAKE) synth
 	$(MAKE) NUM_CORES=$(UPPER_CORES) UPPER_LIB_FROM=cts upper-abstract
 	@status=0; \
 	$(MAKE) NUM_CORES=$(UPPER_CORES) $(if $(SIGNOFF_BESIDE),upper-signoff,upper-final) > $(BUILD)/upper_final.log 2>&1 & upper=$$!; \
-	$(MAKE) NUM_CORES=$(TOP_CORES) UPPER_LIB_FROM=cts $(TOP_DIR)/slew.odb || status=1; \
+	$(MAKE) NUM_CORES=$(TOP_CORES) UPPER_LIB_FROM=cts $(TOP_DIR)/routed.odb || status=1; \
 	wait $$upper || { status=1; echo "the partition stopped, see $(BUILD)/upper_final.log"; }; \
 	exit $$status
+	$(MAKE) NUM_CORES=$(TOP_CORES) upper-abstract
 	$(MAKE) NUM_CORES=$(TOP_CORES) handoff
 
 # The partition's sign-off run, whose verdict is kept for make signoff, since
