@@ -86,14 +86,32 @@ set sta_gated_clock_checks_enabled 1
 
 proc ps {seconds} { format %.1f [sta::time_sta_ui $seconds] }
 
+# A path may start or end at one of the top's ports
+proc pin_or_port {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} { return $pin }
+    set port [get_ports -quiet $name]
+    if {[llength $port]} { return $port }
+    fail "no pin or port $name"
+}
+
 set handle [open $list_file]
 set entries [split [string trim [read $handle]] \n]
 close $handle
-if {![llength $entries]} { fail "no boundary path in $list_file" }
+# Flat timing lists no boundary path where the partition is off (func_qoff)
+if {![llength $entries]} {
+    set message "DONE $run: flat timing lists no boundary path"
+    set handle [open $report_file w]
+    puts $handle $message
+    close $handle
+    puts $message
+    exit 0
+}
 
 set lines [list "flat timing's worst boundary paths through the partition's view $view, mode $mode, corner $corner" \
     [format "%-5s %4s %8s %8s %8s  %s" check dir flat view diff "start / top pin / end"]]
 set worst_gap 0.0
+set untimed 0
 foreach entry $entries {
     if {[llength $entry] != 6} { fail "unread line of $list_file: $entry" }
     lassign $entry check flat direction start top_pin finish
@@ -105,18 +123,26 @@ foreach entry $entries {
             if {[string match u_upper/* [get_full_name $pin]]} { lappend view_pins $pin }
         }
         if {[llength $view_pins] != 1} { fail "no single view pin on the net of $top_pin" }
-        set ends [find_timing_paths -path_delay $delay -from [get_pins $start] -through [get_pins $top_pin] \
+        set ends [find_timing_paths -path_delay $delay -from [pin_or_port $start] -through [get_pins $top_pin] \
             -to $view_pins]
     } else {
-        set ends [find_timing_paths -path_delay $delay -through [get_pins $top_pin] -to [get_pins $finish]]
+        set ends [find_timing_paths -path_delay $delay -through [get_pins $top_pin] -to [pin_or_port $finish]]
     }
-    if {![llength $ends]} { fail "no path through the view for: $entry" }
+    # A path that the view has no arc for is untimed at the top's sign-off,
+    # as scan_out[18] and scan_out[19] in shift mode (the integration
+    # datasheet, section 9.1): listed, and counted in the last line
+    if {![llength $ends]} {
+        incr untimed
+        lappend lines [format "%-5s %4s %8s %8s %8s  %s / %s / %s" $check $direction $flat none -- $start $top_pin $finish]
+        continue
+    }
     set slack [ps [[lindex $ends 0] slack]]
     set gap [expr {$slack - $flat}]
     set worst_gap [expr {max($worst_gap, $gap)}]
     lappend lines [format "%-5s %4s %8s %8s %8.1f  %s / %s / %s" $check $direction $flat $slack $gap $start $top_pin $finish]
 }
-lappend lines "" [format "DONE $run: %d paths, view reads at most %.1f ps better than flat timing" [llength $entries] $worst_gap]
+lappend lines "" [format "DONE $run: %d paths, view reads at most %.1f ps better than flat timing, %d without a path through the view" \
+    [llength $entries] $worst_gap $untimed]
 set handle [open $report_file w]
 puts $handle [join $lines \n]
 close $handle
