@@ -201,10 +201,12 @@ outline follows the measured area, and the tenant count was set to 48.
 =========================
 
 The findings below came from reading the routed layouts and the flow after
-run R26, and IF-7 and IF-8 from run R29. Each is listed with its fix and
-the run that shows it. Runs R27 and R28 are partial runs on copies of run
-R26's build folder; run R29 is ``make signoff`` from a clean clone of commit
-479f6a0, which holds the fixes of IF-1 to IF-6.
+run R26, IF-7 and IF-8 from run R29, and IF-9 from run R30. Each is listed
+with its fix and the run that shows it. Runs R27 and R28 are partial runs
+on copies of run R26's build folder; run R29 is ``make signoff`` from a
+clean clone of commit 479f6a0, which holds the fixes of IF-1 to IF-6; run
+R30 is ``make signoff`` of commit 0d5e0a2 with the top's ECO onward again
+at commit 71437fb.
 
 .. list-table::
    :header-rows: 1
@@ -287,10 +289,15 @@ R26's build folder; run R29 is ``make signoff`` from a clean clone of commit
        SS fell from -16.2 to -62.8 ps and hold from +4.9 to -14.5 ps across
        the stage, with the worst setup endpoints in ``u_tenant_lists``;
        which changed wires worsened those paths was not read.
-     - Open. The buffer's point must be moved off any macro or partition
-       box, along the line to the loads, before legalization.
-     - Run R29: the swap stage took the top back to +8.0 ps setup and
-       +0.14 ps hold at sign-off (106 setup, 11 hold and 3 slew swaps).
+     - The slew stage takes the point on the line from driver to loads
+       nearest to halfway that stands clear of every macro and of the
+       partition, each widened by 2 um (commit 0d5e0a2).
+     - Run R30: 38 buffers on 58 pins over the limit; one net of 79 loads
+       had no clear point on its line and kept the halfway point. Legalization moved
+       cells 32.3 um in all and 13.8 um at most, and the stage's setup read
+       -7.3 ps before and -7.1 ps after (with the IF-8 margins), where run
+       R29 fell from -16.2 to -62.8 ps. The swap stage then needed 47 setup
+       swaps, against 106.
    * - IF-8
      - The partition's views carry no on-chip variation, since
        write_timing_model ignores derates, so the top's repair and
@@ -306,8 +313,38 @@ R26's build folder; run R29 is ``make signoff`` from a clean clone of commit
        ``u_upper/output556/Y`` at 931.5 ps and the clamp's output at
        1012.8 ps, the view reads the pin at 934.9 ps and the clamp's output
        at 998.6 ps, and the paths agree from there to the register.
-     - Open. The top's repair must see the boundary as flat timing does:
-       repair against the partition's netlist and parasitics, or a margin
-       on paths to and from the partition's pins equal to the derate on
-       the partition's side of each path.
-     - Run R29, ``make flat-timing`` (runs/r29_signoff.rst).
+     - The top's repair sessions (tree, global route, ECO in each mode,
+       slew and swap stages) time the partition's pins with margins
+       (commit 0d5e0a2): the clock uncertainty at ``u_upper/core_clk`` is
+       the constraints' own plus 16 ps for hold and 5 ps for setup, which
+       binds the checks at the partition's inputs alone, and the
+       partition's delay arcs take a late derate of 1.09 in place of 1.05
+       (20.4 ps on the 510.9 ps arc of run R29's worst path). The figures
+       cover run R29's gaps (15.3 ps hold, 14.2 ps setup). Sign-off and the
+       committed constraints are unchanged, and the views are written as
+       before, so sign-off still reads the boundary better than flat
+       timing; ``make boundary-compare`` measures the gap path by path.
+     - Run R30 (runs/r30_signoff.rst): flat timing passes in every mode
+       and corner; boundary paths read +15.6 ps setup at SS and +9.2 ps
+       hold at FF (the link SRAM address class +10.8 ps), and the top's
+       sign-off reads +8.2 ps and +4.3 ps. ``make boundary-compare`` on
+       the same layout reads the views up to 20.1 ps better than flat
+       timing on setup at SS and 15.3 ps on hold at FF (0.7 ps inside the
+       16 ps margin), so the views themselves are still open.
+   * - IF-9
+     - The top's ECO and slew stage ran on the partition's views from its
+       tree stage, since ``make signoff-build`` took the top to its slew
+       stage beside the partition's route; only the swap stage read the
+       final views. In run R30's first pass the swap stage then read hold
+       at -30.3 ps where the slew stage had read +4.4 ps (both with the
+       IF-8 margins), and three pins over the slew limit where it had read
+       none. Vt swaps left -15.5 ps and two slew pins.
+     - The top runs beside the partition to its detailed route only; the
+       partition's final views are written next, and the ECO, slew and
+       swap stages read them (commit 71437fb). The partition's final stage
+       ended before the top's detailed route in runs R29 and R30, so the
+       order costs no time.
+     - Run R30, second pass from the top's routed database: the ECO
+       repaired hold from -30.4 to +5.0 ps with 6 buffers, and the swap
+       stage ended at +8.1 ps setup and +4.4 ps hold (with the margins)
+       and no slew pin.

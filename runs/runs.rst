@@ -83,6 +83,10 @@ R29   479f6a0  top        cts      +10.7       0            +6.9         --     
 R29   479f6a0  top        grouted  -10.7       -0.094       +2.3         0          --        48    --
 R29   479f6a0  partition  final    +5.3        0            +10.5        0          0         48    1,534
 R29   479f6a0  top        final    +8.0        0            +0.1         0          0         48    11,886
+R30   0d5e0a2  top        cts      -1.3        --           +6.9         --         --        48    --
+R30   0d5e0a2  top        grouted  -19.4       -0.024       -0.1         0          --        48    --
+R30   0d5e0a2  partition  final    +5.3        0            +10.5        0          0         48    1,534
+R30   71437fb  top        final    +8.2        0            +4.3         0          0         48    11,909
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -232,3 +236,19 @@ and ``scan_out[19]`` unconstrained in the top's shift mode;
 handoff_readback.txt in this folder is its summary. ferret_drs_routed.png,
 ferret_upper_routed.png (``make pictures-routed``) and ferret_drs_plan.png
 (``make picture-plan``) are run R29's final layouts.
+
+Run R30 is ``make signoff`` from a clean clone of commit 0d5e0a2, which
+adds margins at the partition's pins to the top's repair sessions (design
+review, IF-8) and slew buffers placed clear of the macros (IF-7), with the
+top's ECO onward run a second time at commit 71437fb once the first pass
+had shown that the ECO must read the partition's final views (IF-9); it is
+not one clean run of one commit (runs/r30_signoff.rst). The partition read
+SIGNOFF PASS with run R29's figures. The top read SIGNOFF OPEN with ir open
+on VDD_Q alone (2.061%), setup +8.2 ps and hold +4.3 ps. Flat timing passed
+in every mode and corner, with boundary paths at +15.6 ps setup and +9.2 ps
+hold, and every other own check passed. ``make boundary-compare`` times
+flat timing's worst boundary paths through the views. Run R30's cts and
+grouted rows are the flow's own figures with the margins at the
+partition's pins, so they read worse than sign-off would. ferret_drs_routed.png,
+ferret_upper_routed.png and ferret_drs_plan.png are now run R30's final
+layouts.
