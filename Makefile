@@ -247,7 +247,7 @@ $(eval $(call back_end,$(UPPER_DIR),$(UPPER_ENV),constraints/ferret_upper.func.s
 $(UPPER_LEF): $(UPPER_DIR)/$(UPPER_LEF_FROM).odb $(call sigs,flow/scripts/abstract.tcl)
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=$(UPPER_LEF_FROM) VIEW=lef,flow/scripts/abstract.tcl,abstract_lef)
 
-$(abspath $(UPPER_DIR))/ferret_upper_%.lib: $(UPPER_DIR)/$(UPPER_LIB_FROM).odb $(call sigs,flow/scripts/abstract.tcl constraints/ferret_upper.func.sdc)
+$(abspath $(UPPER_DIR))/ferret_upper_%.lib: $(UPPER_DIR)/$(UPPER_LIB_FROM).odb $(call sigs,flow/scripts/abstract.tcl constraints/ferret_upper.func.sdc constraints/ferret_upper.common.sdc)
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=$(UPPER_LIB_FROM) VIEW=lib CORNER_NAME=$*,flow/scripts/abstract.tcl,abstract_$*)
 
 # -----------------------------------------------------------------------------
@@ -293,7 +293,7 @@ $(eval $(call back_end,$(TOP_DIR),$(TOP_ENV),constraints/ferret_drs.func.sdc,con
 $(TOP_DIR)/ferret_drs.lef: $(TOP_DIR)/final.odb $(call sigs,flow/scripts/abstract.tcl)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV) STAGE=final VIEW=lef,flow/scripts/abstract.tcl,abstract_lef)
 
-$(TOP_DIR)/ferret_drs_%.lib: $(TOP_DIR)/final.odb $(UPPER_LIBS) $(call sigs,flow/scripts/abstract.tcl $(TOP_SDC))
+$(TOP_DIR)/ferret_drs_%.lib: $(TOP_DIR)/final.odb $(UPPER_LIBS) $(call sigs,flow/scripts/abstract.tcl $(TOP_SDC) constraints/ferret_drs.common.sdc)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV) STAGE=final VIEW=lib CORNER_NAME=$*,flow/scripts/abstract.tcl,abstract_$*)
 
 %/pin_order.csv: %/final.odb flow/scripts/pin_order.tcl

@@ -6,7 +6,14 @@
 # Drivers and loads
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# A timing model is written without drivers on its inputs: write_timing_model
+# counts an input's driving cell into that input's setup and hold arcs, which
+# made the partition's fast view read hold at its inputs up to 10.9 ps better
+# than its netlist does (run R30, design review IF-8). The level above puts
+# its own drivers there, and the arcs' tables take their slew.
+if {![info exists ::ferret_timing_model]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 
 # The timing model for the top is written without a driver on the clock,
 # because write_timing_model adds that driver's delay to every arc. Its clock

@@ -63,19 +63,24 @@ proc read_constraints {sdc} {
 # IF-8). The partition's timing views carry no on-chip variation, since
 # write_timing_model ignores derates, and their output slew is better than
 # flat timing's at the clamps. In run R29 flat timing read the boundary worse
-# than the views by up to 15.3 ps on hold into the partition's inputs (the
-# worst flat path: +4.3 ps through the FF view, -11.0 ps flat) and 14.2 ps on
-# setup out of its outputs (link read data, 510.9 ps clock-to-output arc).
-# The repair sessions of the top therefore time the partition's pins as
-# follows, and sign-off, which reads the committed constraints alone, sees
-# these margins as slack:
+# than the views by up to 15.3 ps on hold into the partition's inputs and
+# 14.2 ps on setup out of its outputs (link read data, 510.9 ps
+# clock-to-output arc). Most of the hold gap was the input driving cell that
+# the views counted into their arcs: on run R30's databases, views written
+# without it read hold at most 4.5 ps (FF), 7.5 ps (TT) and 13.4 ps (SS,
+# where flat slack is 63 ps and more) better than flat timing, against 15.3,
+# 24.5 and 42.8 ps before; the setup gap out of the outputs (20.1 ps at SS)
+# is unchanged. The repair sessions of the top therefore time the
+# partition's pins as follows, and sign-off, which reads the committed
+# constraints alone, sees these margins as slack:
 #   - checks at the partition's input pins: the clock uncertainty at its
-#     clock pin is the constraints' own plus 16 ps for hold and 5 ps for
-#     setup (a pin's uncertainty replaces the clock's in OpenSTA);
+#     clock pin is the constraints' own plus 8 ps for hold (the FF gap of
+#     4.5 ps and 3.5 ps to spare) and 5 ps for setup (a pin's uncertainty
+#     replaces the clock's in OpenSTA);
 #   - the partition's delay arcs: a late derate of 1.09 in place of 1.05,
 #     20.4 ps on the 510.9 ps arc of run R29's worst flat setup path.
 # Stage reports and sign-off do not apply them. No-op for the partition.
-set boundary_hold_margin  16
+set boundary_hold_margin  8
 set boundary_setup_margin 5
 set boundary_late_derate  1.09
 proc boundary_margins {sdc} {
