@@ -206,7 +206,8 @@ with its fix and the run that shows it. Runs R27 and R28 are partial runs
 on copies of run R26's build folder; run R29 is ``make signoff`` from a
 clean clone of commit 479f6a0, which holds the fixes of IF-1 to IF-6; run
 R30 is ``make signoff`` of commit 0d5e0a2 with the top's ECO onward again
-at commit 71437fb.
+at commit 71437fb; run R31 is ``make signoff`` from a clean clone of commit
+117fd0e in one pass.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +325,14 @@ at commit 71437fb.
        committed constraints are unchanged, and the views are written as
        before, so sign-off still reads the boundary better than flat
        timing; ``make boundary-compare`` measures the gap path by path.
+
+       Most of the hold gap was the input driving cell of the views'
+       constraints: write_timing_model counted its delay into each input's
+       setup and hold values, which made hold read better and setup worse.
+       Commit 117fd0e writes both levels' views without it and sets the
+       top's hold margin at the partition's pins to 8 ps; on run R30's
+       databases such views, written in a copy of its build folder, read
+       hold at FF at most 4.5 ps better than flat timing.
      - Run R30 (runs/r30_signoff.rst): flat timing passes in every mode
        and corner; boundary paths read +15.6 ps setup at SS and +9.2 ps
        hold at FF (the link SRAM address class +10.8 ps), and the top's
@@ -331,6 +340,21 @@ at commit 71437fb.
        the same layout reads the views up to 20.1 ps better than flat
        timing on setup at SS and 15.3 ps on hold at FF (0.7 ps inside the
        16 ps margin), so the views themselves are still open.
+
+       Run R31 (runs/r31_signoff.rst, section 6): hold through the FF view
+       reads at most 4.1 ps better than flat timing, inside the 8 ps margin
+       by 3.9 ps; flat hold at FF is +5.8 ps, on no boundary path. Setup is
+       open: the views' input checks are scalar values computed at the
+       ideal edge the views are now written with, without derates, and
+       read a path into the partition at SS 43.1 ps better than flat
+       timing (+46.9 ps against +3.8 ps, behind a 66.6 ps edge at the
+       partition's pin); out of the partition the gap is 20.3 ps, as in run
+       R30. A trial SS view written with a 70 ps edge on the data inputs,
+       not committed, read the input path 21.3 ps better, about what the
+       derates give. Flat timing passes and is the check of record for the
+       boundary; writing each corner's view with the edge that binds at
+       that corner (slow at SS for setup, ideal at FF for hold) and
+       covering the derates is open.
    * - IF-9
      - The top's ECO and slew stage ran on the partition's views from its
        tree stage, since ``make signoff-build`` took the top to its slew
@@ -348,3 +372,9 @@ at commit 71437fb.
        repaired hold from -30.4 to +5.0 ps with 6 buffers, and the swap
        stage ended at +8.1 ps setup and +4.4 ps hold (with the margins)
        and no slew pin.
+
+       Run R31, in one pass: the partition's final views were written at
+       03:26, two minutes after the top's detailed route ended, and the
+       top's ECO read them; the swap stage ended at +8.4 ps setup and
+       +5.7 ps hold (with the margins) and no slew pin, and the top's
+       sign-off reads +13.6 ps and +5.8 ps.

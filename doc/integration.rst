@@ -32,7 +32,8 @@ GDS            ``LEVEL.gds``                   layout, the top with the partitio
 LEF            ``LEVEL.lef``                   outline, signal pins, supply pins and an    none
                                                obstruction on every routing layer
 Liberty        ``LEVEL_SS.lib``, ``_TT``,      timing model of one corner, without a       every arc through an SRAM macro, whose
-               ``_FF``                         driving cell on the clocks                  only view is typical
+               ``_FF``                         driving cell on the data inputs or the      only view is typical; the input checks
+                                               clocks                                      (see below)
 Netlist        ``LEVEL.v``                     final Verilog netlist                       none
 SPEF           ``LEVEL.SS.spef``, ``.TT``,     extracted parasitics                        the kit has one set of rules, so the three
                ``.FF``                                                                     files are the same
@@ -47,6 +48,15 @@ Scan chains    ``LEVEL.scan_chains.json``      chains with their ports, domain a
 The SRAM macros have a typical view only, so every slack through a macro is
 an estimate, in the Liberty views and in any timing the chip runs with the
 netlist. The SDC files derate the macros by 10% early and late for this.
+
+The Liberty views' input checks are single values, with no slew axis,
+computed at an ideal edge on the input and without on-chip variation, so
+they read setup into the block better than timing with the netlist does.
+At the partition's pins in the release run, the SS view read a path 43.1 ps
+better than the netlists did, behind a 66.6 ps edge, and the FF view read
+hold at most 4.1 ps better (design review, IF-8; runs/r31_signoff.rst,
+section 6). Chip timing that needs the block's input paths exact reads the
+final netlist with its parasitics.
 
 The Liberty views list VDD and VSS (and VDD_Q at the top) as plain inputs
 without arcs. The SDC files are named by level, mode and corner, and each
@@ -206,7 +216,7 @@ at 100 MHz. The partition's clock is ``core_clk`` through the clock gate
 ``u_upper_clock_gate`` on the always-on side. The clock figures of the final
 layout are listed below: the late arrival at SS on extracted parasitics,
 with the specified on-chip variation, at the clock pins of the registers on
-port paths of the top (run R29, ``make clock-report``).
+port paths of the top (run R31, ``make clock-report``).
 
 .. list-table::
    :header-rows: 1
@@ -218,19 +228,19 @@ port paths of the top (run R29, ``make clock-report``).
      - Spread, port registers
    * - core_clk
      - 1.111 ns
-     - mean 318.2 ps (307.9 to 372.6 ps, 637 pins)
-     - 64.7 ps, of which the partition's clock pin at 372.6 ps is the
+     - mean 329.9 ps (316.0 to 378.9 ps, 637 pins)
+     - 62.9 ps, of which the partition's clock pin at 378.9 ps is the
        latest
    * - pm_clk
      - 20 ns
-     - mean 86.2 ps (85.2 to 88.9 ps, 9 pins)
-     - 3.7 ps
+     - mean 89.3 ps (88.2 to 90.3 ps, 9 pins)
+     - 2.1 ps
 
-Inside the partition, whose clock pin the top drives at 372.6 ps, the port
+Inside the partition, whose clock pin the top drives at 378.9 ps, the port
 registers see a further 170.5 to 209.0 ps (mean 179.3 ps) at the same
 corner. Sign-off's clocks check reads the top's mean register arrival of
-``core_clk`` at 297.8, 222.0 and 179.0 ps at SS, TT and FF, and of
-``pm_clk`` at 81.1, 58.1 and 45.7 ps. ``make clock-report`` writes the
+``core_clk`` at 308.7, 228.5 and 183.0 ps at SS, TT and FF, and of
+``pm_clk`` at 84.0, 60.1 and 47.1 ps. ``make clock-report`` writes the
 table above for each level's final database.
 
 7 Port budgets
@@ -370,15 +380,19 @@ that the views and the netlist do not share, and a supply pin without a
 shape. The top's LEF of run R26 had no shape on VDD and VSS, because the
 abstract kept the supply pins to M7, where only the partition has its
 straps. The abstract stage now keeps the top's supply pins on M9. The
-summary of run R29's set is runs/handoff_readback.txt.
+summary of run R31's set, the set of release 1.0, is
+runs/handoff_readback.txt: every level, mode and corner passes, with the
+sign-off figures, and ``scan_out[18]`` and ``scan_out[19]`` are listed as
+unconstrained in the top's shift mode.
 
 12 Analyses
 ===========
 
 The analyses that the requirements ask of the block are listed below, each
-with its run. All come from run R29 (``make signoff`` from a clean clone of
-commit 479f6a0, recorded in runs/r29_signoff.rst). Power and IR drop rest
-on the SRAMs' estimated power, so they are estimates.
+with its run. All come from run R31 (``make signoff`` from a clean clone of
+commit 117fd0e, the release run of 1.0, recorded in runs/r31_signoff.rst).
+Power and IR drop rest on the SRAMs' estimated power, so they are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -392,18 +406,18 @@ on the SRAMs' estimated power, so they are estimates.
        share
      - sign-off's ir check, partition
    * - Static IR drop, top
-     - VDD 1.222%, VSS 1.811%, VDD_Q 2.061% at peak-workload power,
+     - VDD 1.225%, VSS 1.811%, VDD_Q 2.061% at peak-workload power,
        against the 2.0% share; VDD_Q is over on sign-off's check, which
        lets the partition's current in at one node of each supply strap
        (an open 'tool:' item)
      - sign-off's ir check, top
    * - Static IR drop, stand-in for the top
-     - VDD_Q 0.139%, VSS 0.789%, with the partition's current let in every
+     - VDD_Q 0.139%, VSS 0.791%, with the partition's current let in every
        5.4 um of its straps
      - ``make ir-distributed``
    * - Static IR drop, both levels at 1.25 times peak
      - VDD_Q 2.899% and VSS 2.588% from sign-off's figures, 0.496% and
-       1.311% from the stand-in, against 3%
+       1.313% from the stand-in, against 3%
      - ``make ir-sum``, ``make ir-distributed``
    * - Domain-off four-state run
      - pass: with VDD_Q off every clamp output is 0 and the partition's
@@ -424,7 +438,6 @@ on the SRAMs' estimated power, so they are estimates.
        final netlists, with ``pm_q_on_req`` high through shift and capture
      - ``make check-scan``
    * - Flat timing
-     - fails: setup -6.3 ps at SS in func on 33 link read data endpoints,
-       hold -11.0 ps at FF in func and shift on 13 link SRAM address
-       inputs; every other mode and corner passes
+     - pass in every mode and corner: setup +3.8 ps at SS in func, on a
+       path into the partition, and hold +5.8 ps at FF
      - ``make flat-timing``

@@ -87,6 +87,10 @@ R30   0d5e0a2  top        cts      -1.3        --           +6.9         --     
 R30   0d5e0a2  top        grouted  -19.4       -0.024       -0.1         0          --        48    --
 R30   0d5e0a2  partition  final    +5.3        0            +10.5        0          0         48    1,534
 R30   71437fb  top        final    +8.2        0            +4.3         0          0         48    11,909
+R31   117fd0e  top        cts      +11.1       0            +7.2         --         --        48    --
+R31   117fd0e  top        grouted  +4.5        0            +6.5         0          --        48    --
+R31   117fd0e  partition  final    +5.3        0            +10.5        0          0         48    1,534
+R31   117fd0e  top        final    +13.6       0            +5.8         0          0         48    11,908
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -252,3 +256,21 @@ grouted rows are the flow's own figures with the margins at the
 partition's pins, so they read worse than sign-off would. ferret_drs_routed.png,
 ferret_upper_routed.png and ferret_drs_plan.png are now run R30's final
 layouts.
+
+Run R31 is ``make signoff`` from a clean clone of commit 117fd0e in one
+pass (02:05 to 05:37), the release run of 1.0 (runs/r31_signoff.rst).
+Commit 117fd0e writes the timing views without a driving cell on the data
+inputs and takes the top's hold margin at the partition's pins from 16 to
+8 ps (design review, IF-8). The partition read SIGNOFF PASS with run R29's
+figures. The top read SIGNOFF OPEN with ir open on VDD_Q alone (2.061%),
+setup +13.6 ps and hold +5.8 ps. Flat timing passed in every mode and
+corner, with +3.8 ps setup at SS on a path into the partition and +5.8 ps
+hold at FF, and every other own check passed. ``make release-check`` read
+SIGNOFF PASS for the partition and SIGNOFF FAIL for the top on ir alone.
+``make boundary-compare`` reads the FF views' hold within 4.1 ps of flat
+timing, and their setup into the partition at SS 43.1 ps better than flat
+timing. The hand-off set was built and read back from this run
+(handoff_readback.txt), and ferret_drs_routed.png, ferret_upper_routed.png
+and ferret_drs_plan.png are now run R31's final layouts. Run R31's cts and
+grouted rows are the flow's own figures with the margins at the
+partition's pins.

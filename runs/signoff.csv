@@ -4,19 +4,19 @@ ferret_drs,bench_power_window_end_ns,13575.3
 ferret_drs,bench_power_window_start_ns,11351.3
 ferret_drs,bench_req_per_cycle,1
 ferret_drs,bench_visit_interval_cycles,2
-ferret_drs,cell_area_um2,11908.5
+ferret_drs,cell_area_um2,11908.2
 ferret_drs,core_area_um2,51195.5
 ferret_drs,die_area_um2,59497.5
 ferret_drs,excepted_endpoints,40
 ferret_drs,exceptions,16
-ferret_drs,hold_slack_ns,0.004284
+ferret_drs,hold_slack_ns,0.005781
 ferret_drs,max_delays_ns,1.111
 ferret_drs,period_ns,1.111
-ferret_drs,power_mw,90.2223
-ferret_drs,setup_slack_ns,0.00817
+ferret_drs,power_mw,90.2473
+ferret_drs,setup_slack_ns,0.013629
 ferret_drs,synth_cells,88947
 ferret_drs,timed_endpoints,68864
-ferret_drs,wire_length_um,894207
+ferret_drs,wire_length_um,893400
 ferret_upper,bench_doorbell_latency_cycles,10
 ferret_upper,bench_power_window_end_ns,13575.3
 ferret_upper,bench_power_window_start_ns,11351.3

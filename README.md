@@ -15,7 +15,7 @@ switched rail VDD_Q.
 
 ![Top level by cell kind](runs/ferret_drs_plan.png)
 
-The picture shows the routed top level `ferret_drs` of run R30 by cell kind
+The picture shows the routed top level `ferret_drs` of run R31 by cell kind
 (`make picture-plan`, scripts/plan_picture.py, from its final DEF): standard
 cells grey, the SRAM macro columns yellow (cursor banks C0 and C1, then link
 banks L0 to L3), the partition `ferret_upper` blue on the east, its 334
@@ -26,23 +26,54 @@ square so that they show at this size. Run histories are in runs/runs.rst.
 
 ## Release
 
-Release 1.0 is not declared. Run R30 (runs/r30_signoff.rst) is the first
-with flat timing passing in every mode and corner and every own check
-passing, but it is not one clean `make signoff` of one commit: the top's
-ECO onward ran a second time at commit 71437fb on the build folder of a
-`make signoff` of commit 0d5e0a2, after the first pass showed that the ECO
-must wait for the partition's final views. Release 1.0 waits for one clean
-`make signoff` at one commit. The top's VDD_Q drop, 2.061% against its
-2.0% share on sign-off's own ir check (a 'tool:' row), fails any
-`signoff run --release` of the top while it stands; run R29's
-`make release-check` read SIGNOFF PASS for the partition and SIGNOFF FAIL
-for the top on ir alone.
+**Release 1.0** is declared at commit 117fd0e, on run R31: one
+`make signoff` from a clean clone of that commit with an empty build folder,
+in one pass (runs/r31_signoff.rst). Every figure in this README comes from
+that run. The hand-off set was built from it by
+`make HANDOFF_BUILT=1 handoff-sdc handoff-set handoff-readback` and read back
+clean in every level, mode and corner (runs/handoff_readback.txt).
+
+| Level | `signoff run --record` | `make release-check` (`signoff run --release`) |
+|---|---|---|
+| partition `ferret_upper` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| top `ferret_drs` | SIGNOFF OPEN, 28 checks passed, ir open | SIGNOFF FAIL, 29 checks passed, ir failed |
+
+Signed off: the partition. Not signed off: the top, on one item. Open in
+release 1.0, each with its figure and cause:
+
+- **IR drop, top, VDD_Q: 2.061% (14.4 mV) against the 2.0% share** on
+  sign-off's ir check, the only check that the top does not pass. The check
+  lets the partition's whole current into the top's grid at one node in the
+  middle of each of its 182 um M7 supply straps, so that current runs up to
+  5.5 um along a 0.544 um strap to the top's M8, where the partition's own
+  M6 straps feed those straps every 5.4 um. It is a 'tool:' row in
+  signoff/pending, and the release bars take no pending row. The stand-in
+  `make ir-distributed`, which lets the current in every 5.4 um, reads
+  0.139% on VDD_Q; summed with the partition's own drop, sign-off's figures
+  give 2.319% at peak and 2.899% at 1.25 times peak, within the
+  requirements' 2.4% and 3% (`make ir-sum`).
+- **Boundary setup through the timing views.** The views' input checks are
+  single values at an ideal edge without on-chip variation: at SS the
+  partition's view reads a path into it 43.1 ps better than flat timing
+  (+46.9 ps against +3.8 ps), and paths out of it up to 20.3 ps better
+  (`make boundary-compare`; design review, IF-8). Flat timing passes in
+  every mode and corner and is the boundary's check of record; the top's
+  sign-off through the views alone would not see a boundary setup miss of
+  that size. The hand-off Liberty views carry the same limit
+  (doc/integration.rst, section 2).
+- **Size:** 92,211 placed cells at the top and 13,096 in the partition
+  against the requirements' 50,000 (pending row; the planned size is
+  corrected to about 117,000 in the specification, section 9.1).
+- **Hand-off shift SDC:** `scan_out[18]` and `scan_out[19]` are
+  unconstrained in the top's shift mode, since the partition's views have
+  no arc to them (the integration datasheet, section 9.1).
+- Every slack through an SRAM macro, and power and IR drop, are estimates:
+  the kit's SRAM views are typical only.
 
 ## Targets and results
 
-All figures are from run R30 (`make signoff` of commit 0d5e0a2, with the
-top's ECO onward, its sign-off and the own checks again at commit 71437fb;
-runs/r30_signoff.rst). Every slack through a macro, and power and IR drop,
+All figures are from run R31 (`make signoff` of commit 117fd0e;
+runs/r31_signoff.rst). Every slack through a macro, and power and IR drop,
 are estimates, because the SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
@@ -51,59 +82,34 @@ are estimates, because the SRAM views are typical only.
 | Cycles between visit starts | 2.0 at most | 2.0 | bench visit_rate run |
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
 | Setup and hold, partition, every mode and corner | no negative slack | +5.3 ps, +10.5 ps | sign-off: SIGNOFF PASS |
-| Setup and hold, top, every mode and corner | no negative slack | +8.2 ps, +4.3 ps | sign-off (through the partition's views) |
-| Setup and hold, flat across both levels | no negative slack | +8.2 ps at SS in func, +4.4 ps at FF; boundary paths +15.6 ps and +9.2 ps | `make flat-timing` |
+| Setup and hold, top, every mode and corner | no negative slack | +13.6 ps, +5.8 ps | sign-off (through the partition's views) |
+| Setup and hold, flat across both levels | no negative slack | +3.8 ps at SS in func (a boundary path), +5.8 ps at FF | `make flat-timing` |
 | Routed design rules, LVS | clean | clean at both levels | sign-off |
 | Slew, capacitance and fanout | within limits | within limits at both levels | sign-off |
 | Static IR drop, partition share | 0.4% | 0.258% VDD, 0.259% VSS | sign-off |
-| Static IR drop, top share | 2.0% | VDD 1.223%, VSS 1.811%, VDD_Q 2.061% (over, 'tool:' row); stand-in `make ir-distributed` 0.139% VDD_Q, 0.791% VSS | sign-off, stand-in |
+| Static IR drop, top share | 2.0% | VDD 1.225%, VSS 1.811%, VDD_Q 2.061% (over, 'tool:' row); stand-in `make ir-distributed` 0.139% VDD_Q, 0.791% VSS | sign-off, stand-in |
 | Static IR drop, both levels summed | 2.4% at peak, 3% at 1.25 times | VDD_Q 2.319% and 2.899%, VSS 2.070% and 2.588% | `make ir-sum` on sign-off's figures |
-| Placed cells, both levels | about 50,000 (planned size corrected to about 117,000, specification section 9.1) | 92,237 top and 13,096 partition by sign-off's placed_cells count (run R6 counted 117,332 with ties and buffers; pending row) | sign-off |
+| Placed cells, both levels | about 50,000 (planned size corrected to about 117,000, specification section 9.1) | 92,211 top and 13,096 partition by sign-off's placed_cells count (run R6 counted 117,332 with ties and buffers; pending row) | sign-off |
 | Die area | 59,500 um2 top, 13,405 um2 partition at most | 59,497 um2, 13,404 um2 | sign-off goals |
 | SLVT share | 28% of cells at most | 20.9% partition, 21.0% top | `make check-slvt` |
 | Mutants caught (sign-off bar 85% of 30) | 26 of 30 | partition 86.7%, top 90.0% | sign-off |
 | Coverage | 90% of lines and branches | top 100% lines, 99.7% branches; partition 100%, 100% | sign-off |
 | Scan shift, four-state and domain-off runs | pass | pass on the final netlists (20 chains, longest 644; 334 clamps at their pins) | own checks |
+| Memory BIST, twelve macros | pass | pass on both final netlists (mbist and mbist_fault runs) | sign-off's gatesim check |
 
 ## Status
 
-Signed off: the partition `ferret_upper` (SIGNOFF PASS in runs R29 and R30,
-and under the release bars in run R29). Not signed off: the top
-`ferret_drs`, whose sign-off reads SIGNOFF OPEN with only ir open on its
-'tool:' row (run R30). Closed by run R30: flat timing across both levels
-(every mode and corner passes; run R29 missed setup by 6.3 ps and hold by
-11.0 ps on boundary paths), by margins in the top's repair sessions at the
-partition's pins (doc/design_review.rst, IF-8); the slew stage's buffers
-placed clear of the macros (IF-7); and the top's ECO on the partition's
-final views (IF-9). Every own check passed in run R30. Run R29's hand-off
-set (`make handoff-set`) read back clean in every level, mode and corner
-with its sign-off figures (runs/handoff_readback.txt); the set has not been
-built from run R30.
-
-Open:
-
-- One clean `make signoff` of one commit with these fixes, and release 1.0
-  on it (see Release).
-- The partition's views carry no on-chip variation (write_timing_model
-  ignores derates) and read boundary paths better than flat timing:
-  `make boundary-compare` on run R30 reads gaps of up to 20.1 ps on
-  setup at SS and 15.3 ps on hold at FF, and larger ones where slack is
-  large (runs/r30_signoff.rst, section 6). The top's
-  repair margins cover them, but sign-off through the views alone would
-  not see a boundary miss; the views are not yet written with the derates.
-  At FF the 16 ps hold margin covers the largest hold gap (15.3 ps) by
-  0.7 ps only.
-- The top's slew stage route peaked at 40.5 GB of the machine's 47 GB in
-  run R30 (43.3 GB in run R29).
-- IR (top): VDD_Q 2.061% against the 2.0% share on sign-off's ir, which
-  lets the partition's current in at one node a strap ('tool:' row). The
-  sum with the partition is within the requirements' limit, and the
-  stand-in passes.
-- Size: above the requirements' 50,000 placed cells (pending row; the
-  corrected plan is about 117,000).
-- The hand-off's top shift SDC leaves `scan_out[18]` and `scan_out[19]`
-  unconstrained, since the partition's views have no arc to them (the
-  integration datasheet, section 9.1).
+Closed in run R31, one clean `make signoff` of one commit: flat timing
+across both levels in every mode and corner (run R29, the last clean run
+before it, missed by 6.3 ps setup and 11.0 ps hold); every own check; the
+isolation clamps at their pins from placement on and the partition's clock
+gate set in the tree stage (design review, IF-1 and IF-2); the slew
+stage's buffers clear of the macros (IF-7); the top's ECO on the
+partition's final views (IF-9); and the hold side of the views (IF-8: the
+FF view reads hold within 4.1 ps of flat timing, inside the 8 ps margin).
+Open: the items listed under Release. The top's slew stage had nothing to
+repair in run R31, so its route did not run; in run R30 that route peaked
+at 40.5 GB of the machine's 47 GB.
 
 ## RTL freeze
 
