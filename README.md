@@ -29,9 +29,13 @@ square so that they show at this size. Run histories are in runs/runs.rst.
 **Release 1.0** is declared at commit 117fd0e, on run R31: one
 `make signoff` from a clean clone of that commit with an empty build folder,
 in one pass (runs/r31_signoff.rst). Every figure in this README comes from
-that run. The hand-off set was built from it by
-`make HANDOFF_BUILT=1 handoff-sdc handoff-set handoff-readback` and read back
-clean in every level, mode and corner (runs/handoff_readback.txt).
+that run. The tag v1.0 is on the commit that records the run; the commits
+between 117fd0e and the tag change only documents, run records, pictures,
+runs/signoff.csv and the text of the pending IR row, so the design, its
+constraints and the flow are those of 117fd0e. The hand-off set was built
+from the run by `make HANDOFF_BUILT=1 handoff-sdc handoff-set
+handoff-readback` and read back clean in every level, mode and corner
+(runs/handoff_readback.txt).
 
 | Level | `signoff run --record` | `make release-check` (`signoff run --release`) |
 |---|---|---|
