@@ -201,7 +201,8 @@ outline follows the measured area, and the tenant count was set to 48.
 =========================
 
 The findings below came from reading the routed layouts and the flow after
-run R26, IF-7 and IF-8 from run R29, and IF-9 from run R30. Each is listed
+run R26, IF-7 and IF-8 from run R29, IF-9 from run R30 and IF-10 from run
+R31. Each is listed
 with its fix and the run that shows it. Runs R27 and R28 are partial runs
 on copies of run R26's build folder; run R29 is ``make signoff`` from a
 clean clone of commit 479f6a0, which holds the fixes of IF-1 to IF-6; run
@@ -378,3 +379,20 @@ at commit 71437fb; run R31 is ``make signoff`` from a clean clone of commit
        top's ECO read them; the swap stage ended at +8.4 ps setup and
        +5.7 ps hold (with the margins) and no slew pin, and the top's
        sign-off reads +13.6 ps and +5.8 ps.
+   * - IF-10
+     - The slew at the partition's input pins is judged by neither level.
+       Run R31's final netlists and parasitics, read together at SS after
+       the run (the loading of ``make flat-timing`` and a slew query on
+       every load of the partition's 326 input pins), show 33 first cells
+       inside the partition over the kit's 320 ps limit, up to 563.5 ps at
+       ``u_upper/input47/A`` on ``cursor_write_data[127]``, and 9 at FF,
+       up to 480.0 ps. Most are cursor write data and row nets. Their top
+       drivers are within the limit (worst ``place20780/Y``, 285.7 ps at
+       SS), and the wire to the partition adds the rest: the top's sign-off
+       and its slew stage see the partition's pins through a view with no
+       limit on them, the partition's sign-off drives its inputs with a
+       BUFx4, and ``make flat-timing`` checks setup and hold only.
+     - Open. The next step is a limit on the view's input pins, so that
+       the top's repair and slew stage and its sign-off hold the slew at
+       the partition's pins, and a slew check in ``make flat-timing``.
+     - Not yet shown; the figures are the probe's on run R31.

@@ -238,4 +238,12 @@ Record                 both   not one commit                                   o
   a boundary setup miss of that size. Writing each corner's view with the
   input edge that binds at that corner and a margin for the derates is the
   next step; flat timing is the check of record until then.
+- Slew at the partition's inputs (IF-10): a probe after the run, with
+  both final netlists and parasitics loaded as ``make flat-timing`` loads
+  them and a slew query on each load of the partition's 326 input pins,
+  reads 33 first cells inside the partition over the 320 ps limit at SS (up
+  to 563.5 ps at ``u_upper/input47/A``, on ``cursor_write_data[127]``,
+  whose top driver ``place20780`` gives 285.7 ps) and 9 at FF (up to
+  480.0 ps). Neither level's sign-off judges these pins, and flat timing
+  checks no slew. The probe's script is not part of the repository.
 - Size: the pending row stands as the record.

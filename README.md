@@ -65,6 +65,16 @@ release 1.0, each with its figure and cause:
   sign-off through the views alone would not see a boundary setup miss of
   that size. The hand-off Liberty views carry the same limit
   (doc/integration.rst, section 2).
+- **Slew at the partition's inputs, not judged by sign-off:** at SS, 33 of
+  the partition's 326 input pins reach its first cell over the kit's
+  320 ps limit, up to 563.5 ps (`u_upper/input47/A` on
+  `cursor_write_data[127]`), and 9 at FF (up to 480.0 ps), read on both
+  final netlists and parasitics after the run. Most are cursor write data
+  and row nets, long nets across the top into the partition. The top's sign-off
+  checks its drivers (worst 285.7 ps) but not the partition's pins, whose
+  view carries no limit, and the partition's sign-off drives its inputs
+  with a BUFx4. Flat timing passes on these paths, but it checks no slew
+  (design review, IF-10).
 - **Size:** 92,211 placed cells at the top and 13,096 in the partition
   against the requirements' 50,000 (pending row; the planned size is
   corrected to about 117,000 in the specification, section 9.1).
@@ -111,7 +121,9 @@ gate set in the tree stage (design review, IF-1 and IF-2); the slew
 stage's buffers clear of the macros (IF-7); the top's ECO on the
 partition's final views (IF-9); and the hold side of the views (IF-8: the
 FF view reads hold within 4.1 ps of flat timing, inside the 8 ps margin).
-Open: the items listed under Release. The top's slew stage had nothing to
+Open: the items listed under Release, among them the slew at the
+partition's inputs (IF-10), which a probe of run R31's final netlists
+found. The top's slew stage had nothing to
 repair in run R31, so its route did not run; in run R30 that route peaked
 at 40.5 GB of the machine's 47 GB.
 
