@@ -386,7 +386,9 @@ at commit 71437fb; run R31 is ``make signoff`` from a clean clone of commit
        every load of the partition's 326 input pins), show 33 first cells
        inside the partition over the kit's 320 ps limit, up to 563.5 ps at
        ``u_upper/input47/A`` on ``cursor_write_data[127]``, and 9 at FF,
-       up to 480.0 ps. Most are cursor write data and row nets. Their top
+       up to 480.0 ps; OpenSTA counts no other slew violation and no
+       capacitance violation in the flat design. Most are cursor write
+       data and row nets. Their top
        drivers are within the limit (worst ``place20780/Y``, 285.7 ps at
        SS), and the wire to the partition adds the rest: the top's sign-off
        and its slew stage see the partition's pins through a view with no

@@ -244,6 +244,9 @@ Record                 both   not one commit                                   o
   reads 33 first cells inside the partition over the 320 ps limit at SS (up
   to 563.5 ps at ``u_upper/input47/A``, on ``cursor_write_data[127]``,
   whose top driver ``place20780`` gives 285.7 ps) and 9 at FF (up to
-  480.0 ps). Neither level's sign-off judges these pins, and flat timing
-  checks no slew. The probe's script is not part of the repository.
+  480.0 ps). In the same sessions OpenSTA's count of slew violations over
+  the whole flat design is 33 at SS and 9 at FF, so these are all of them,
+  and it counts no capacitance violation. Neither level's sign-off judges
+  these pins, and flat timing checks no slew. The probe's scripts are not
+  part of the repository.
 - Size: the pending row stands as the record.

@@ -69,7 +69,8 @@ release 1.0, each with its figure and cause:
   the partition's 326 input pins reach its first cell over the kit's
   320 ps limit, up to 563.5 ps (`u_upper/input47/A` on
   `cursor_write_data[127]`), and 9 at FF (up to 480.0 ps), read on both
-  final netlists and parasitics after the run. Most are cursor write data
+  final netlists and parasitics after the run (the only slew violations
+  of the flat design; no capacitance violation). Most are cursor write data
   and row nets, long nets across the top into the partition. The top's sign-off
   checks its drivers (worst 285.7 ps) but not the partition's pins, whose
   view carries no limit, and the partition's sign-off drives its inputs
