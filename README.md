@@ -42,8 +42,10 @@ handoff-readback` and read back clean in every level, mode and corner
 | partition `ferret_upper` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 | top `ferret_drs` | SIGNOFF OPEN, 28 checks passed, ir open | SIGNOFF FAIL, 29 checks passed, ir failed |
 
-Signed off: the partition. Not signed off: the top, on one item. Open in
-release 1.0, each with its figure and cause:
+Signed off: the partition. Not signed off: the top, which fails one
+sign-off check (ir). Open in release 1.0, each with its figure and cause
+(the first is that sign-off failure; the slew item is a limit that no
+sign-off check judges):
 
 - **IR drop, top, VDD_Q: 2.061% (14.4 mV) against the 2.0% share** on
   sign-off's ir check, the only check that the top does not pass. The check
@@ -100,7 +102,7 @@ are estimates, because the SRAM views are typical only.
 | Setup and hold, top, every mode and corner | no negative slack | +13.6 ps, +5.8 ps | sign-off (through the partition's views) |
 | Setup and hold, flat across both levels | no negative slack | +3.8 ps at SS in func (a boundary path), +5.8 ps at FF | `make flat-timing` |
 | Routed design rules, LVS | clean | clean at both levels | sign-off |
-| Slew, capacitance and fanout | within limits | within limits at both levels | sign-off |
+| Slew, capacitance and fanout | within limits | within limits at both levels on sign-off's checks; across the boundary, 33 partition input cells over the slew limit at SS and 9 at FF (IF-10) | sign-off; probe on both final netlists |
 | Static IR drop, partition share | 0.4% | 0.258% VDD, 0.259% VSS | sign-off |
 | Static IR drop, top share | 2.0% | VDD 1.225%, VSS 1.811%, VDD_Q 2.061% (over, 'tool:' row); stand-in `make ir-distributed` 0.139% VDD_Q, 0.791% VSS | sign-off, stand-in |
 | Static IR drop, both levels summed | 2.4% at peak, 3% at 1.25 times | VDD_Q 2.319% and 2.899%, VSS 2.070% and 2.588% | `make ir-sum` on sign-off's figures |
