@@ -142,7 +142,10 @@ was and the doorbell is refused with reason 2 (DR-16).
 The doorbell unit compares the queue of each doorbell with the queues of the
 visits in flight. A doorbell to a queue in a visit adds its length to the
 visit's remaining count, held in the visit's registers until the cursor has
-arrived at P5. The cursor fetch of a visit includes every earlier doorbell
+arrived at P5. Further adds before the visit reaches the splitter are summed
+there, so each is taken without waiting, and the carry check of the visit
+registers covers the remaining count, the sum waiting and the new length
+together. The cursor fetch of a visit includes every earlier doorbell
 write, and the drop at E is decided after any add in the same cycle, so no
 bytes are lost (DR-5).
 
@@ -213,7 +216,9 @@ No memory needs initializing after reset, power-up or BIST. Queue state lives
 in the always-on bitmap, which is reset. A cursor half is loaded by the doorbell
 that makes its queue active before any visit reads it, and a link entry is used
 only after an append has written it (section 3.2). BIST starts only with no
-active queue.
+active queue and with no power sequence of the upper half running. A SET_UPPER
+taken before the start whose sequence has not begun waits until
+``mbist_start`` falls.
 
 5 Clocks, resets and modes
 ==========================
@@ -587,11 +592,14 @@ resets       a cold start at the shortest reset overlap, each reset alone in
              mid-traffic and a transfer in the first cycle after it ends,
              credits across a core reset, both resets during each sequence
              (DR-6, DR-8, DR-17)
-mbist        March C- on all twelve macros, then normal traffic
+mbist        March C- on all twelve macros, started also 0 to 400 cycles
+             after a SET_UPPER beat of each value, then normal traffic
 mbist_fault  March C- with one stuck cell in link bank L6, reported with the
              upper half on and not reported with it off, then normal traffic
 hazards      new head equal to the tail, link writes in flight to upper queues,
-             doorbells meeting visits, doorbells held off by one-bank visits
+             doorbells meeting visits, doorbells held off by one-bank visits,
+             several doorbells to a queue whose visit waits for the splitter,
+             each taken within 32 cycles, and the carry check over their sum
              (DR-1, DR-2, DR-5, DR-15)
 ===========  ====================================================================
 

@@ -37,7 +37,7 @@ module ferret_doorbell
   input  logic [SLOTS-1:0]              slot_own_arrived,
   input  logic [SLOTS-1:0]              slot_row_arrived,
   input  logic [SLOTS-1:0]              slot_closed,
-  input  logic [SLOTS-1:0]              slot_pending,
+  input  logic [SLOTS*LENGTH_BITS-1:0]  slot_added,
   input  logic [SLOTS*LENGTH_BITS-1:0]  slot_remaining,
   input  logic [SLOTS*LENGTH_BITS-1:0]  slot_other_remaining,
   input  logic [3:0]                    writeback_busy,
@@ -188,14 +188,15 @@ module ferret_doorbell
     assign same_queue[slot] = slot_valid[slot] && slot_q == queue;
     assign other_half[slot] = slot_valid[slot] && slot_q[10:1] == queue[10:1] && slot_q[0] != queue[0];
 
-    assign own_sum           = {1'b0, slot_remaining[slot*LENGTH_BITS +: LENGTH_BITS]} + {1'b0, length};
+    assign own_sum           = {1'b0, slot_remaining[slot*LENGTH_BITS +: LENGTH_BITS]} +
+                               {1'b0, slot_added[slot*LENGTH_BITS +: LENGTH_BITS]} + {1'b0, length};
     assign other_sum         = {1'b0, slot_other_remaining[slot*LENGTH_BITS +: LENGTH_BITS]} + {1'b0, length};
     assign own_carry[slot]   = own_sum[LENGTH_BITS];
     assign other_carry[slot] = other_sum[LENGTH_BITS];
   end
 
   assign in_visit    = |same_queue;
-  assign visit_ready = |(same_queue & slot_own_arrived & ~slot_closed & ~slot_pending);
+  assign visit_ready = |(same_queue & slot_own_arrived & ~slot_closed);
   assign visit_carry = |(same_queue & own_carry);
   assign other_held  = |other_half;
   assign held_carry  = |(other_half & other_carry);

@@ -272,7 +272,7 @@ module ferret_drs
   logic [SLOTS-1:0]              slot_own_arrived;
   logic [SLOTS-1:0]              slot_row_arrived;
   logic [SLOTS-1:0]              slot_closed;
-  logic [SLOTS-1:0]              slot_pending;
+  logic [SLOTS*LENGTH_BITS-1:0]  slot_added;
   logic [SLOTS*LENGTH_BITS-1:0]  slot_remaining;
   logic [SLOTS*LENGTH_BITS-1:0]  slot_other_remaining;
   logic [3:0]                    writeback_busy;
@@ -358,7 +358,7 @@ module ferret_drs
     .slot_own_arrived     (slot_own_arrived),
     .slot_row_arrived     (slot_row_arrived),
     .slot_closed          (slot_closed),
-    .slot_pending         (slot_pending),
+    .slot_added           (slot_added),
     .slot_remaining       (slot_remaining),
     .slot_other_remaining (slot_other_remaining),
     .writeback_busy       (writeback_busy),
@@ -451,7 +451,7 @@ module ferret_drs
     .slot_own_arrived     (slot_own_arrived),
     .slot_row_arrived     (slot_row_arrived),
     .slot_closed          (slot_closed),
-    .slot_pending         (slot_pending),
+    .slot_added           (slot_added),
     .slot_remaining       (slot_remaining),
     .slot_other_remaining (slot_other_remaining),
     .writeback_busy       (writeback_busy),

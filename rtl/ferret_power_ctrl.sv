@@ -298,11 +298,12 @@ module ferret_power_ctrl (
   end
 
   // Settled state
-  // No sequence runs and none is about to start. A memory BIST starts only
-  // here, and hold keeps the state until the test ends, so that the upper
-  // half's controller is out of reset at the start edge if the upper half
-  // takes part, and the test's done does not wait for a half that is off.
-  assign upper_settled = (state == ON && enable_written) || (state == OFF && !enable_written);
+  // No sequence runs. A memory BIST starts only here, and hold keeps the
+  // state until mbist_start falls, so that the upper half's controller is
+  // out of reset at the start edge if the upper half takes part, and the
+  // test's done does not wait for a half that is off. A SET_UPPER written
+  // before the start runs its sequence after that.
+  assign upper_settled = state == ON || state == OFF;
 
   // Event kind
   assign event_on = upper_enable;

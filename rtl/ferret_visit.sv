@@ -64,7 +64,7 @@ module ferret_visit
   output logic [SLOTS-1:0]              slot_own_arrived,
   output logic [SLOTS-1:0]              slot_row_arrived,
   output logic [SLOTS-1:0]              slot_closed,
-  output logic [SLOTS-1:0]              slot_pending,
+  output logic [SLOTS*LENGTH_BITS-1:0]  slot_added,
   output logic [SLOTS*LENGTH_BITS-1:0]  slot_remaining,
   output logic [SLOTS*LENGTH_BITS-1:0]  slot_other_remaining,
   output logic [3:0]                    writeback_busy,
@@ -591,9 +591,15 @@ module ferret_visit
       end
     end
 
+    // Adds are summed until the slot folds them. The doorbell's carry check
+    // keeps the sum and the remaining length within LENGTH_BITS together.
+    logic [LENGTH_BITS-1:0] pending_kept;
+
+    assign pending_kept = pending_valid[slot] && !(fold && current_select[slot]) ? pending[slot] : '0;
+
     always_ff @(posedge clk) begin
       if (add_valid && add_slot[slot]) begin
-        pending[slot] <= add_length;
+        pending[slot] <= pending_kept + add_length;
       end
     end
 
@@ -611,13 +617,13 @@ module ferret_visit
                                                                       current_remaining :
                                                                       own[slot][HALF_BITS-1:ADDRESS_BITS];
     assign slot_other_remaining[slot*LENGTH_BITS +: LENGTH_BITS]    = other[slot][HALF_BITS-1:ADDRESS_BITS];
+    assign slot_added[slot*LENGTH_BITS +: LENGTH_BITS]              = pending_valid[slot] ? pending[slot] : '0;
   end
 
   assign slot_valid       = valid;
   assign slot_own_arrived = own_arrived & valid;
   assign slot_row_arrived = row_arrived & valid;
   assign slot_closed      = (ended | finished) & valid;
-  assign slot_pending     = pending_valid & valid;
 
   // Banks with a write-back on its way, which doorbell updates leave alone
   always_comb begin

@@ -1553,8 +1553,10 @@ module ferret_tb;
   // A start taken while the upper half powers up or down (DR-18) waits for
   // the sequence to end, and the test then runs and finishes as any other.
   // The SET_UPPER beat is taken before the start rises, since the ingress
-  // takes no beat while the test is busy.
-  int sequence_offsets[3] = '{0, 100, 400};
+  // takes no beat while the test is busy. A start sampled in the first
+  // edges after the beat meets the write before the sequencer has left ON
+  // or OFF, and the sequence then waits for mbist_start to fall.
+  int sequence_offsets[5] = '{0, 1, 2, 100, 400};
 
   task automatic run_bist_in_sequence(bit enable, int offset);
     int unsigned accepts;
@@ -1587,6 +1589,8 @@ module ferret_tb;
                      name, cycle - start, MARCH_CYCLES));
     repeat (20) begin
       tick();
+      if (!mbist_done)
+        fail($sformatf("mbist_done fell with mbist_start high (%s)", name));
       if (mbist_fail)
         fail($sformatf("memory BIST (%s) reports a fault", name));
     end
@@ -1602,7 +1606,7 @@ module ferret_tb;
   endtask
 
   task automatic test_mbist();
-    watchdog_cycles = 160000;
+    watchdog_cycles = 220000;
     reset_both();
     power_up();
 
@@ -2042,6 +2046,93 @@ module ferret_tb;
   endtask
 
   // =========================================================================
+  // hazards, second part: several doorbells to a queue whose visit waits
+  // =========================================================================
+
+  // A bank wait ends within this many cycles (interface datasheet, 6.4)
+  localparam int ADD_WAIT = 32;
+
+  int adds_queues[6] = '{8, 9, 10, 11, 13, 14};
+
+  task automatic test_adds();
+    int unsigned refusals;
+    watchdog_cycles = cycle + 20000;
+    reset_both();
+    configure(OP_SET_QUANTUM, 1, 128 * 256);
+    configure(OP_SET_MRRS, 0, 0);
+    tick(10);
+
+    // Visits of 256 requests on queue 4, with six queues of two other
+    // tenants waiting behind them
+    setup_queue(4, 0, 1, 64'h80_0000_0000);
+    ring(4, 128 * 512);
+    for (int k = 0; k < 6; k++) begin
+      setup_queue(adds_queues[k], 1 + k % 2, 0, 64'h81_0000_0000 + k * 64'h100_0000);
+      ring(adds_queues[k], 128 * 128);
+    end
+    flush_ingress();
+    tick(30);
+    if (!model.is_active(4))
+      fail("the long visit is not under way for the adds");
+
+    // Back-to-back adds to a waiting visit, and to its row partner and a
+    // queue of another tenant behind them
+    beat_wait_max = 0;
+    beat_wait_log = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      ring(9, 100);
+      ring(9, 100);
+      ring(9, 28 + round);
+      ring(8, 100);
+      ring(11, 100);
+      flush_ingress(2000);
+      tick(20);
+    end
+    beat_wait_log = 1'b0;
+    $display("adds: longest wait of a beat behind adds to a waiting visit, %0d cycles", beat_wait_max);
+    if (beat_wait_max > ADD_WAIT)
+      fail($sformatf("a beat waited %0d cycles behind adds to a waiting visit, expected at most %0d",
+                     beat_wait_max, ADD_WAIT));
+    wait_quiet(4000);
+
+    // The carry check counts every add that waits in the visit. With
+    // quantum 0 the visit requests nothing and waits behind the long one.
+    configure(OP_SET_QUANTUM, 2, 0);
+    tick(10);
+    setup_queue(4, 0, 1, 64'h82_0000_0000);
+    ring(4, 128 * 512);
+    setup_queue(12, 3, 2, 64'h83_0000_0000);
+    ring(12, LENGTH_MAX - 1000);
+    flush_ingress();
+    tick(30);
+    beat_wait_max = 0;
+    beat_wait_log = 1'b1;
+    refusals = refused_count;
+    ring(12, 300);
+    ring(12, 300);
+    ring_refused(12, 3, 401);
+    flush_ingress(2000);
+    wait_count(refused_count, refusals + 1, 500, "REFUSED word for the adds past the length limit");
+    ring(12, 400);
+    ring_refused(12, 3, 1);
+    flush_ingress(2000);
+    wait_count(refused_count, refusals + 2, 500, "REFUSED word for the adds at the length limit");
+    beat_wait_log = 1'b0;
+    if (beat_wait_max > ADD_WAIT)
+      fail($sformatf("an add to a waiting visit waited %0d cycles, expected at most %0d",
+                     beat_wait_max, ADD_WAIT));
+    tick(50);
+
+    // Queue 12 is at the length limit and cannot drain: restart the core
+    pulse_core_reset(20);
+    tick(20);
+    setup_queue(5, 3, 0, 64'h84_0000_0FF0);
+    ring(5, 5000);
+    wait_quiet(3000);
+    model.final_check(1'b1, 0);
+  endtask
+
+  // =========================================================================
   // Run selection
   // =========================================================================
 
@@ -2063,7 +2154,10 @@ module ferret_tb;
       "resets":      test_resets();
       "mbist":       test_mbist();
       "mbist_fault": test_mbist_fault();
-      "hazards":     test_hazards();
+      "hazards":     begin
+                       test_hazards();
+                       test_adds();
+                     end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
