@@ -148,7 +148,7 @@ Step  Event                                                                Time
 6     ``pm_q_on_req`` falls.                                               2 to 3 ``pm_clk`` cycles
 7     The regulator removes VDD_Q and lowers ``pm_q_on_ack``.              regulator's ramp
 8     The block reports the rail off.                                      2 to 3 ``pm_clk`` cycles
-9     The UPPER_OFF status word is offered.                                2 to 3 ``core_clk`` cycles
+9     The UPPER_OFF status word is offered, with the status port free.     4 to 6 ``core_clk`` cycles
 ====  ===================================================================  ==============================
 
 The clamps are therefore closed at least 40 ns before ``pm_q_on_req`` falls,
@@ -171,13 +171,17 @@ Step  Event                                                                Time
       ``pm_q_on_ack`` have both been high for 16 ``pm_clk`` cycles.
 6     The partition clock gate opens, with the partition reset held.       2 to 3 ``core_clk`` cycles
 7     The partition reset is released after four clock edges.              4 ``core_clk`` cycles
-8     The isolation enable rises and the clamps open, and the UPPER_ON     1 ``core_clk`` cycle
-      status word is offered.
+8     The isolation enable rises and the clamps open.                      1 ``core_clk`` cycle
+9     The UPPER_ON status word is offered, with the status port free.      2 to 3 ``core_clk`` cycles
 ====  ===================================================================  ==============================
 
 VDD_Q thus has at least 320 ns within its range before the partition's clock
-starts. Doorbells to upper queues are accepted only after UPPER_ON. The
-firmware's side of both sequences is in the interface datasheet, section 7.2.
+starts. Counted in edges, the UPPER_ON word is offered at the 10th or 11th
+``core_clk`` edge after the rail is reported on. Doorbells to upper queues
+are accepted from the cycle in which the UPPER_ON word enters the status
+queue, which can be before the word is offered, and by many cycles while the
+status port is held off. The firmware's side of both sequences is in the
+interface datasheet, section 7.2.
 
 5 Isolation
 ===========

@@ -70,20 +70,28 @@ Chains 18 and 19 also read 0 while the partition is isolated.
 2.2 Reset and port behaviour
 ----------------------------
 
-Both resets are synchronous to their own clock. While ``core_rst_n`` is low
-and in the first cycle after it rises, ``in_ready``, ``st_valid``,
-``dma_req_valid`` and ``dma_ready`` are low, and ``mbist_done`` and
-``mbist_fail`` are low. No port accepts a transfer while the logic behind it
-is in reset. The ingress port can accept a beat in the second cycle after
-``core_rst_n`` rises.
+Both resets are synchronous to their own clock. ``in_ready``, ``st_valid``,
+``dma_req_valid``, ``dma_ready``, ``mbist_done`` and ``mbist_fail`` are
+driven by registers that take ``core_rst_n`` straight from the port. These
+outputs are low from the second rising edge of ``core_clk`` that samples
+``core_rst_n`` low up to and including the first edge that samples it high.
+A beat that the ingress takes at the first edge that samples ``core_rst_n``
+low is discarded by the reset. The ingress can take a beat at the second edge
+that samples ``core_rst_n`` high.
 
 Each reset must be held for at least 4 cycles of its own clock. At a cold
 start both resets must be held low together for at least 4 ``pm_clk`` cycles
 (80 ns), with ``core_rst_n`` released last and at least 4 ``core_clk`` cycles
-after ``pm_rst_n``. ``pm_q_on_req`` is undefined until then.
+after ``pm_rst_n``. ``pm_q_on_req`` is undefined until then. Resets of the
+two domains that overlap for less than 4 ``pm_clk`` cycles may clear the
+register behind ``pm_q_on_req`` or leave it as it was, and the block comes up
+as section 7.3 states for the value that the register holds.
 
 3 Ingress beats
 ===============
+
+Once ``in_valid`` is high, ``in_valid`` and ``in_data`` must hold the beat
+until it is taken.
 
 3.1 Opcodes
 -----------
@@ -138,8 +146,9 @@ Reason  Case
 4       length 0
 ======  ====================================================================
 
-The length check (reason 2) applies to a queue in a visit too, where the
-remaining length is the visit's own count.
+When more than one case applies, the lowest reason is given. The length check
+(reason 2) applies to a queue in a visit too, where the remaining length is
+the visit's own count.
 
 3.3 Configuration writes
 ------------------------
@@ -156,10 +165,12 @@ SET_MRRS     --         [2:0]          128 << code bytes; codes 6, 7 = 4,096    
 SET_UPPER    --         [0]            upper-half enable                        see 7.3
 ===========  =========  =============  =======================================  ===========
 
-A weight write to a tenant of TENANTS or above is ignored. A configuration
-write takes effect for every visit that is popped after the beat has been
-accepted plus 4 cycles. A visit that is already under way may use the old
-or the new value of the quantum and of MRRS, and the order is free there.
+Other bits of a configuration beat are ignored, and so is a weight write to a
+tenant of TENANTS or above. A configuration write takes effect for every
+visit that is popped more than 4 cycles after the beat has been accepted. A
+visit popped within those 4 cycles may use the old or the new value. Each cut
+of a visit under way may use either MRRS, and a turn that is under way when a
+weight is written may use either weight.
 
 4 DMA read request port
 =======================
@@ -192,30 +203,35 @@ reset, and the count is zero then. The engine returns credits only while
 ``dma_ready`` is high, and grants its whole free pool again each time
 ``dma_ready`` rises, so a core reset loses no credit.
 
-With at least one credit held in each cycle, the scheduler issues one request
-per cycle.
+A credit that is sampled with ``dma_credit`` high at a rising edge of
+``core_clk`` can be spent by a request at the third edge after it at the
+earliest. To keep one request per cycle, the engine therefore needs a pool of
+at least three credits more than the number of cycles from a request to the
+return of its credit.
 
 5 Status words
 ==============
 
 A status word is offered on ``st_data`` while ``st_valid`` is high and is
-held until ``st_ready`` takes it. Status words are never dropped. While the
+held until ``st_ready`` takes it. Status words are never dropped. The status
+queue holds four words besides the one offered on ``st_data``. While the
 status port is held off and the status queue is full, visits wait to end and
-``in_ready`` is low, so no beat is accepted until a word has been taken. A doorbell on an active queue keeps a status entry for
-four cycles after its decision, for the REFUSED word that a length overflow
-found by the cursor bank brings; a doorbell on an idle queue keeps none
-(the specification, section 3.6). Status words of visits leave in the order in which the
-visits end. The order of REFUSED and power event words against visit words
-is free.
+``in_ready`` is low, so no beat is accepted until a word has been taken. A
+doorbell on an active queue keeps a status entry for four cycles after its
+decision, for the REFUSED word that a length overflow found by the cursor
+bank brings; a doorbell on an idle queue keeps none (the specification,
+section 3.6). Visit words leave in the order of section 6.2. The order of
+REFUSED and power event words against visit words is free.
 
 =======  ===============================================================
 Bits     Field
 =======  ===============================================================
 31:29    kind (table below)
 28:18    queue (kinds 0 to 3)
-17:14    extra quanta added to the visit (kinds 0 to 2)
+17:14    extra quanta added to the visit (kinds 0 and 1), or cleared by it
+         (kind 2)
 13:0     requests issued in the visit (kinds 0 to 2)
-17:11    tenant (kind 3)
+17:11    tenant of the refused beat (kind 3)
 3:0      reason (kind 3, section 3.2)
 =======  ===============================================================
 
@@ -226,7 +242,8 @@ Kind  Name         Meaning
 ====  ===========  =======================================================
 0     REQUEUED     visit ended, bytes remain, queue requeued at the tail
 1     DRAINED      visit ended with no bytes left, queue idle
-2     FLUSHED      upper queue dropped at its visit, upper half disabled
+2     FLUSHED      upper queue dropped at its visit with no request issued,
+                   upper half disabled
 3     REFUSED      doorbell refused, nothing changed
 4     UPPER_OFF    the upper half has been switched off
 5     UPPER_ON     the upper half is on and accepts doorbells
@@ -242,7 +259,10 @@ Tenants take turns in index order. A tenant whose turn comes is popped up to
 its weight times in a row, one visit at a time, while its list is not empty.
 A tenant whose list is empty when its turn comes is passed over, and if one
 of its queues is in a visit at that time, its weight is added to its
-extra-quanta count. When a turn ends early because the tenant's list has
+extra-quanta count. A queue is in a visit from its pop until its cursor
+write-back, which is about 7 + k cycles for a visit of k requests. A
+tenant's turn comes when the arbiter, ending the turn before, passes over the
+tenant or picks it. When a turn ends early because the tenant's list has
 become empty, the unused visits (weight less visits made) are added to the
 count. The count saturates at 15. The next visit of the tenant adds
 ``quantum * (1 + extra)`` to its deficit and clears the count. A tenant with
@@ -263,18 +283,20 @@ deficit is cleared. Otherwise it is requeued at the tail of its tenant
 its deficit stays below the first request.
 
 The requests of one visit leave back to back on the request port, with no
-request of another visit between them, and the visits of one tenant end in
-the order in which they were popped.
+request of another visit between them. Visits end, and their status words
+leave, in the order in which they were popped, across all tenants.
 
 6.3 Throughput and latency
 --------------------------
 
 With at least 8 active queues and credits available, the scheduler issues one
-request per cycle and starts a visit at least every second cycle. A queue is
-popped again about 7 + k cycles after its previous pop, for a visit of k
-requests, which is why fewer queues cannot keep the port busy. A doorbell on
-an idle queue of an idle scheduler reaches ``dma_req_valid`` within 11
-cycles of the cycle in which it is accepted.
+request per cycle for visits of two or more requests, and starts a visit at
+least every second cycle. Visits of one request give one request every second
+cycle, whatever the number of queues. A queue is popped again about 7 + k
+cycles after its previous pop, for a visit of k requests, which is why fewer
+queues cannot keep the port busy. A doorbell on an idle queue of an idle
+scheduler reaches ``dma_req_valid`` within 11 cycles of the cycle in which it
+is accepted.
 
 6.4 Bank conflicts
 ------------------
@@ -317,8 +339,11 @@ Power-up starts when firmware writes upper-half enable 1 with the upper half
 off. The power request is raised, and once the rail is reported on, the upper
 half's clock starts with its reset held, its reset is released, isolation is
 released and an UPPER_ON word is sent. Doorbells to upper queues are accepted
-only after UPPER_ON. A change of the enable during a sequence is taken after
-the sequence ends.
+from the cycle in which the UPPER_ON word enters the status queue. This can
+be before the word is offered on ``st_data``, and by many cycles while the
+status port is held off. A change of the enable written during a sequence is
+taken after the sequence ends. If the enable is written more than once during
+the sequence, the value written last is taken.
 
 7.3 Resets of one domain
 ------------------------
@@ -329,10 +354,13 @@ alone keeps the core's power request, so a rise or a drop that is still on its
 way to that register completes its handshake, within 6 ``pm_clk`` cycles of
 the release. The register holds while the core is in reset. The core clears
 its request only when the pm domain reports, through a synchronizer, that both
-resets have cleared the register. If the request is 1, the block comes up with upper-half enable 1, the upper half isolated and in
-reset, and runs the end of power-up, which waits for the rail to be reported
-on. If it is 0, the block comes up with the upper half off and upper-half
-enable 0. A pm reset alone restarts the handshake logic, which reports
+resets have cleared the register. If the request is 1, the block comes up
+with upper-half enable 1, the upper half isolated and in reset, and runs the
+end of power-up, which waits for the rail to be reported on. If it is 0, the
+block comes up with the upper half off and upper-half enable 0. A core reset
+sends no power event word of its own. With the request at 0, no UPPER_OFF
+word follows the reset, and with the request at 1, the end of power-up sends
+UPPER_ON. A pm reset alone restarts the handshake logic, which reports
 neither state until it has seen the acknowledge again. A sequence under way
 waits for the state it needs.
 
@@ -342,18 +370,21 @@ the upper half's clock runs, so scan and memory BIST need VDD_Q on.
 8 Memory BIST
 =============
 
-A rising ``mbist_start`` with the scheduler idle (no active queue) starts a
-March C- test of every bank whose rail is on. While it runs, ``in_ready`` is
-low. ``mbist_done`` rises when it ends and stays high, with ``mbist_fail``,
-until ``mbist_start`` falls. Queue contents need no initialization after the
-test.
+A rising ``mbist_start`` starts a March C- test of every bank whose rail is
+on. The start waits, with ``in_ready`` low, until no queue is active and no
+power sequence of the upper half runs. While the test runs, ``in_ready`` is
+low. ``mbist_done`` rises when the test ends and stays high, with
+``mbist_fail``, until ``mbist_start`` falls. If ``mbist_start`` falls before
+``mbist_done`` rises, the test still runs to its end, ``in_ready`` stays low
+until then, and ``mbist_done`` is high for one cycle when it ends.
+``mbist_done`` and ``mbist_fail`` fall within 5 cycles after ``mbist_start``
+falls. Queue contents need no initialization after the test.
 
-A start that comes while the upper half powers up or down waits until the
-sequence has ended, and the test then covers the upper half's banks if the
-sequence turned VDD_Q on. A SET_UPPER beat taken before the start whose
-sequence has not yet begun waits in turn until ``mbist_start`` falls. From
-``mbist_start`` high to ``mbist_done`` therefore takes a March C- plus the
-rest of any power sequence under way.
+After a start that has waited for a power-up or power-down, the test covers
+the upper half's banks if the sequence turned VDD_Q on. A SET_UPPER beat
+taken before the start whose sequence has not yet begun waits in turn until
+``mbist_start`` falls. From ``mbist_start`` high to ``mbist_done`` therefore
+takes a March C- plus the rest of any power sequence under way.
 
 9 Where requests meet
 =====================
@@ -373,9 +404,10 @@ or bank is listed below.
      - The first loads the cursor and appends the queue, the second adds
        its length.
    * - Doorbell to a queue in a visit
-     - The length is added to the visit's own remaining count, and can be
-       requested in the same visit while the deficit allows. A drop is
-       decided after any add in the same cycle, so no bytes are lost.
+     - The length is added to the visit's own remaining count. The added
+       length can be requested in the same visit while the deficit allows,
+       or is left to the queue's next visit, which keeps the deficit. A drop
+       is decided after any add in the same cycle, so no bytes are lost.
    * - Doorbell add landing after a request that did not carry ``last``
      - That request promised one more cut of its visit. If the add makes
        the next cut larger than the deficit covers, the cut keeps the size
@@ -384,7 +416,7 @@ or bank is listed below.
    * - Doorbells to the two queues of one cursor row
      - Both updates are kept, whether or not either queue is in a visit.
    * - Configuration write racing a visit
-     - Section 3.3: the order is free for visits already under way.
+     - Section 3.3 states which visits and turns may use either value.
    * - Doorbell to an upper queue while the upper half is not on
      - Refused with reason 1.
    * - SET_UPPER 0 while upper queues are in visits

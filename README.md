@@ -95,7 +95,7 @@ are estimates, because the SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Requests per cycle (8 or more active queues) | 1.0 | 1.0 | bench workload run |
+| Requests per cycle (8 or more active queues) | 1.0 for visits of two or more requests, one request every second cycle for visits of one request | 1.0 | bench workload run |
 | Cycles between visit starts | 2.0 at most | 2.0 | bench visit_rate run |
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
 | Setup and hold, partition, every mode and corner | no negative slack | +5.3 ps, +10.5 ps | sign-off: SIGNOFF PASS |
