@@ -243,7 +243,9 @@ $(eval $(call back_end,$(UPPER_DIR),$(UPPER_ENV),constraints/ferret_upper.func.s
 # The abstract's outline, pins and blockages are those of the placed block,
 # which obstructs every routing layer. Its timing views come from the final
 # database, each corner in a session of its own, because with several loaded
-# every view gets the slow corner's clock-to-output.
+# every view gets the slow corner's clock-to-output. Each view holds the
+# kit's 320 ps slew limit on every input pin, so that the top's repair and
+# sign-off judge the slew at the partition's pins.
 $(UPPER_LEF): $(UPPER_DIR)/$(UPPER_LEF_FROM).odb $(call sigs,flow/scripts/abstract.tcl)
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=$(UPPER_LEF_FROM) VIEW=lef,flow/scripts/abstract.tcl,abstract_lef)
 
@@ -377,7 +379,7 @@ check-floorplan-bad:
 ci-flow:
 	$(MAKE) UPPER_LEF_FROM=pdn UPPER_LIB_FROM=pdn UPPER_GATE_STAGE=pdn TOP_GATE_STAGE=global GLOBAL_TIMING_DRIVEN=0 \
 	    gates-upper gates-top check-floorplan check-floorplan-bad
-	$(MAKE) check-floorplan-chains-bad check-slvt-bad ir-sum-bad
+	$(MAKE) check-floorplan-chains-bad check-slvt-bad ir-sum-bad flat-timing-bad
 
 # -----------------------------------------------------------------------------
 # Bump plan

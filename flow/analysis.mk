@@ -23,8 +23,9 @@ FLAT_DIR       ?= $(BUILD)/flat_timing
 FLAT_VIEWS      ?= $(BUILD)/flat_views
 FLAT_PLACED_DIR ?= $(BUILD)/flat_timing_placed
 
-# One sta session for each mode and corner. Every session leaves a summary,
-# and the target fails unless each summary ends in PASS.
+# One sta session for each mode and corner, which checks setup, hold, slew
+# and capacitance. Every session leaves a summary, and the target fails
+# unless each summary ends in PASS.
 # $(1) top's folder, $(2) partition's folder, $(3) parasitics, $(4) reports
 define flat_timing
 	rm -rf $(4)
@@ -81,7 +82,9 @@ boundary-compare:
 
 # The script must stop on a missing SPEF and on a partition netlist that does
 # not link, each with its own message. Two small netlists stand in for the
-# levels, since neither case reaches the parasitics.
+# levels, since neither case reaches the parasitics. It must also fail a case
+# that meets setup and hold but whose long top wire brings the partition's
+# first cells over the slew limit (tests/cases/flat_slew_*).
 FLAT_BAD = $(BUILD)/flat_timing_bad
 
 flat-timing-bad:
@@ -98,6 +101,20 @@ flat-timing-bad:
 	! CORNER=SS MODE=func TOP_OUT=$(FLAT_BAD)/top UPPER_OUT=$(FLAT_BAD)/upper REPORT_DIR=$(FLAT_BAD)/no_module \
 	    $(STA) scripts/flat_timing.tcl > $(FLAT_BAD)/no_module.log 2>&1
 	grep -q '^FAIL func SS: link:' $(FLAT_BAD)/no_module.log
+	mkdir -p $(FLAT_BAD)/slew_top/layout $(FLAT_BAD)/slew_top/parasitics \
+	    $(FLAT_BAD)/slew_upper/layout $(FLAT_BAD)/slew_upper/parasitics
+	cp tests/cases/flat_slew_top.v      $(FLAT_BAD)/slew_top/layout/final.v
+	cp tests/cases/flat_slew_top.spef   $(FLAT_BAD)/slew_top/parasitics/SS.spef
+	cp tests/cases/flat_slew_upper.v    $(FLAT_BAD)/slew_upper/layout/final.v
+	cp tests/cases/flat_slew_upper.spef $(FLAT_BAD)/slew_upper/parasitics/SS.spef
+	! CORNER=SS MODE=func SDC=tests/cases/flat_slew.sdc TOP_OUT=$(FLAT_BAD)/slew_top \
+	    UPPER_OUT=$(FLAT_BAD)/slew_upper REPORT_DIR=$(FLAT_BAD)/slew \
+	    $(STA) scripts/flat_timing.tcl > $(FLAT_BAD)/slew.log 2>&1
+	grep -Eq '^setup +WNS +[0-9.]+ ps' $(FLAT_BAD)/slew.log
+	grep -Eq '^hold +WNS +[0-9.]+ ps' $(FLAT_BAD)/slew.log
+	grep -Eq '^max slew +pins over the limit 2$$' $(FLAT_BAD)/slew.log
+	grep -Eq '^  u_upper/input2/A +[0-9.]+ ps, limit 320.0$$' $(FLAT_BAD)/slew.log
+	grep -q '^FAIL func SS: report in' $(FLAT_BAD)/slew.log
 	@echo "flat timing fails on the bad cases as it should"
 
 # -----------------------------------------------------------------------------

@@ -38,7 +38,7 @@ if {$parasitics ni {extracted estimated}} { fail "PARASITICS is $parasitics, not
 # Inputs
 # -----------------------------------------------------------------------------
 
-set sdc constraints/ferret_drs.$mode.sdc
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/ferret_drs.$mode.sdc"}]
 set top_netlist $top_out/layout/final.v
 set upper_netlist $upper_out/layout/final.v
 set top_spef $top_out/parasitics/$corner.spef
@@ -205,6 +205,48 @@ foreach {check delay} {setup max hold min} {
 }
 
 # -----------------------------------------------------------------------------
+# Slew and capacitance
+# -----------------------------------------------------------------------------
+
+# Every pin against its own limit: the kit's 320 ps slew on each cell pin,
+# the partition's first cells among them, and each output's capacitance
+set electrical [capture { report_check_types -max_slew -max_capacitance -violators -digits 1 }]
+set violators [dict create slew {} capacitance {}]
+set check ""
+foreach line [split $electrical \n] {
+    if {[regexp {^max (slew|capacitance)$} $line -> check]} continue
+    if {[regexp {^(Pin\s+Limit\s+(Slew|Cap)\s+Slack|-+)?\s*$} $line]} continue
+    if {$check ne "" && [regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+        dict lappend violators $check [list $pin $limit $value]
+        continue
+    }
+    fail "unread line of report_check_types: $line"
+}
+set slew_count [llength [dict get $violators slew]]
+set capacitance_count [llength [dict get $violators capacitance]]
+if {$slew_count != [sta::max_slew_violation_count]} {
+    fail "report_check_types lists $slew_count slew violations of [sta::max_slew_violation_count]"
+}
+if {$capacitance_count != [sta::max_capacitance_violation_count]} {
+    fail "report_check_types lists $capacitance_count capacitance violations of [sta::max_capacitance_violation_count]"
+}
+
+lappend lines ""
+foreach {check quantity} {slew time capacitance capacitance} {
+    set unit [sta::unit_scale_abbreviation $quantity][sta::unit_suffix $quantity]
+    set pins [dict get $violators $check]
+    lappend lines [format "max %-11s pins over the limit %d" $check [llength $pins]]
+    foreach item [lrange $pins 0 19] {
+        lassign $item pin limit value
+        lappend lines [format "  %-40s %8s %s, limit %s" $pin $value $unit $limit]
+    }
+    if {[llength $pins] > 20} {
+        lappend lines "  and [expr {[llength $pins] - 20}] more in the report"
+    }
+    if {[llength $pins]} { incr failed }
+}
+
+# -----------------------------------------------------------------------------
 # Boundary
 # -----------------------------------------------------------------------------
 
@@ -302,6 +344,7 @@ dict for {clock pins} $latencies {
 set handle [open $report_file w]
 puts $handle [join $lines \n]
 puts $handle ""
+puts $handle $electrical
 puts $handle [capture { report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 }]
 puts $handle [capture { report_checks -path_delay min -group_path_count 5 -digits 1 }]
 foreach name {"P1 link row" "P2 link data"} {
