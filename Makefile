@@ -243,9 +243,7 @@ $(eval $(call back_end,$(UPPER_DIR),$(UPPER_ENV),constraints/ferret_upper.func.s
 # The abstract's outline, pins and blockages are those of the placed block,
 # which obstructs every routing layer. Its timing views come from the final
 # database, each corner in a session of its own, because with several loaded
-# every view gets the slow corner's clock-to-output. Each view holds the
-# kit's 320 ps slew limit on every input pin, so that the top's repair and
-# sign-off judge the slew at the partition's pins.
+# every view gets the slow corner's clock-to-output.
 $(UPPER_LEF): $(UPPER_DIR)/$(UPPER_LEF_FROM).odb $(call sigs,flow/scripts/abstract.tcl)
 	$(call run_stage,$(UPPER_DIR),$(UPPER_ENV) STAGE=$(UPPER_LEF_FROM) VIEW=lef,flow/scripts/abstract.tcl,abstract_lef)
 

@@ -71,47 +71,4 @@ if {$stage eq "final"} {
 }
 
 set_clock_latency -source 0 [all_clocks]
-set view $level_dir/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner -cell_name $level $view.model
-
-# write_timing_model puts no max_transition on the block's pins, so the level
-# above would time their slew against no limit. Every signal input gets the
-# kit's 320 ps, the limit of each cell input at every corner, on the pin
-# itself: OpenSTA applies a library's default_max_transition to outputs only.
-# The model lists the supply pins as inputs too; they get none.
-set handle [open $view.model]
-set text [read $handle]
-close $handle
-if {![regexp {time_unit\s*:\s*"1(ps|ns)";} $text -> unit]} {
-    error "$view.model: time unit is neither ps nor ns"
-}
-set limit [dict get {ps 320 ns 0.32} $unit]
-
-set inputs {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] ni {POWER GROUND}} {
-        dict set inputs [$bterm getName] 1
-    }
-}
-
-set lines {}
-set pin ""
-set limited 0
-foreach line [split $text \n] {
-    lappend lines $line
-    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} continue
-    if {[dict exists $inputs $pin] && [regexp {^(\s*)direction : input;$} $line -> indent]} {
-        lappend lines "${indent}max_transition : $limit;"
-        incr limited
-    }
-    set pin ""
-}
-if {$limited != [dict size $inputs]} {
-    error "$view.model: max_transition set on $limited of [dict size $inputs] input pins"
-}
-
-set handle [open $view w]
-puts -nonewline $handle [join $lines \n]
-close $handle
-file delete $view.model
-puts "max_transition $limit $unit on $limited input pins of $view"
+write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib

@@ -76,39 +76,6 @@ if {$level eq "ferret_drs"} {
     place_clamps_at_pins
 }
 
-# The partition's input buffers stand at their pins, inside the core edge
-# nearest to the pin. Placed with the logic they ended up to 134 um inside,
-# and that wire, driven from the level above, took the slew at the buffer
-# over the limit in flat timing while both levels passed on their own.
-set port_buffers {}
-if {$level eq "ferret_upper"} {
-    set core [[block] getCoreArea]
-    foreach bterm [[block] getBTerms] {
-        if {[$bterm getIoType] ne "INPUT"} continue
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-        set buffer [[lindex [$net getITerms] 0] getInst]
-        if {![string match input* [$buffer getName]]} continue
-        set pin [$bterm getBBox]
-        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set width [[$buffer getMaster] getWidth]
-        set height [[$buffer getMaster] getHeight]
-        set distances [list [expr {abs($px - [$core xMin])}] [expr {abs([$core xMax] - $px)}] \
-                            [expr {abs($py - [$core yMin])}] [expr {abs([$core yMax] - $py)}]]
-        switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
-            0 { set x [$core xMin];                   set y [expr {$py - $height / 2}] }
-            1 { set x [expr {[$core xMax] - $width}]; set y [expr {$py - $height / 2}] }
-            2 { set x [expr {$px - $width / 2}];      set y [$core yMin] }
-            3 { set x [expr {$px - $width / 2}];      set y [expr {[$core yMax] - $height}] }
-        }
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus FIRM
-        lappend port_buffers $buffer
-    }
-    puts "input buffers placed at the partition's pins: [llength $port_buffers]"
-}
-
 if {$::env(GLOBAL_TIMING_DRIVEN)} {
     global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 } else {
@@ -119,9 +86,6 @@ if {$::env(GLOBAL_TIMING_DRIVEN)} {
 # they fail the supply gate's connectivity check on this database.
 if {$level eq "ferret_drs"} {
     set_clamp_status PLACED
-}
-foreach buffer $port_buffers {
-    $buffer setPlacementStatus PLACED
 }
 
 # Cells added since the grid need their supply pins joined
