@@ -9,6 +9,12 @@
 set core_utilization 0.52
 set core_aspect      1.5
 
+# Core frozen with the RTL, whose synthesis at commit 0f6052c gave it. The
+# die areas derived from it are locked limits, so a later RTL change fills
+# the same core a little more densely.
+set frozen_core_width  280.908
+set frozen_core_height 182.250
+
 # Rows (0.27 um) and the M4, M6 and M8 tracks all repeat every 8.64 um, so a
 # margin of that size keeps the partition's pins on the top's tracks.
 set die_margin 8.64

@@ -1,5 +1,5 @@
 # =============================================================================
-# outline.tcl  core outline and partition box from synthesized area
+# outline.tcl  core outline and partition box
 # =============================================================================
 
 source flow/floorplan_settings.tcl
@@ -100,6 +100,10 @@ if {$core_height < $column_height} { set core_height $column_height }
 
 set core_height [snap_up $core_height $row_height]
 set core_width  [snap_up [expr {$core_area / $core_height}] $site_width]
+if {[info exists frozen_core_height]} {
+    set core_height $frozen_core_height
+    set core_width  $frozen_core_width
+}
 
 # -----------------------------------------------------------------------------
 # Partition
