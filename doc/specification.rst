@@ -629,11 +629,17 @@ Scan shift simulation  a pattern shifts through each chain of the final
                        netlist unchanged
 Four-state run         no control output of either final netlist is unknown
                        after reset (Icarus)
-Domain-off run         with the partition outputs held unknown, nothing
-                       unknown past the clamps, then power-up,
-                       reconfiguration and correct upper-half scheduling
+Domain-off run         while the regulator reports VDD_Q off, every
+                       output, register and macro word of the partition is
+                       held unknown, nothing unknown passes the clamps and
+                       every clamp output is 0. After each of two
+                       power-ups, reconfiguration and correct scheduling of
+                       the upper queues from that unknown state, with
+                       links written to and read from all four upper link
+                       banks (Icarus)
 Flat timing            both levels from final netlists and parasitics meet
-                       setup and hold in all modes and corners
+                       setup and hold in all modes and corners, and every
+                       pin meets its slew and capacitance limits
 SLVT share             SLVT cells at most 28% of all cells
 Combined IR drop       drop of both levels together within 2.4% at peak power
 Floorplan check        outline, utilization, pin sides, channels, macro

@@ -115,15 +115,20 @@ check-scan-bad: $(CHECKS_DIR)/cells.v
 # Four-state runs of both netlists together
 # -----------------------------------------------------------------------------
 
-# xprop: a cold start by both resets, then idle cycles and a few lower-half
-# beats, with every control output known from the first cycle after reset.
-# domain_off: the partition's outputs unknown while the regulator reports
-# VDD_Q off, every clamp output 0 then, and upper queues scheduled correctly
-# after each of two power-ups.
+# The xprop run makes a cold start by both resets, then runs idle cycles and
+# a few lower-half beats, with every control output known from the first
+# cycle after reset. The domain_off run holds every output, register and
+# macro word of the partition unknown while the regulator reports VDD_Q off,
+# with every clamp output at 0 then. After each of two power-ups it
+# reconfigures and expects the upper queues scheduled correctly from that
+# unknown state, with links written to and read back from all four upper
+# link banks. The partition's registers and macros are listed from its
+# database for the testbench.
 GATE_OUT = $(CHECKS_DIR)/gate
 
 # $(1) run, $(2) top database, $(3) partition database, $(4) output folder,
-# $(5) run options
+# $(5) run options. The models and their package go ahead of the testbench,
+# which imports from the package.
 define gate_run
 	rm -rf $(4)/$(1).*; \
 	mkdir -p $(4)/$(1).include; \
@@ -133,8 +138,10 @@ define gate_run
 	    $(OPENROAD) scripts/checks/write_netlist.tcl >> $(4)/$(1).netlist.log 2>&1 || status=1; \
 	ODB=$(2) CLAMPS=$(4)/$(1).include/clamps.vh \
 	    $(OPENROAD) scripts/checks/clamp_list.tcl >> $(4)/$(1).netlist.log 2>&1 || status=1; \
-	$(IVERILOG) -I $(4)/$(1).include -s gate_tb -o $(4)/$(1).vvp scripts/checks/gate_tb.sv \
-	    $(4)/$(1).ferret_drs.v $(4)/$(1).ferret_upper.v $(SIM_MODELS) > $(4)/$(1).compile.log 2>&1 || status=1; \
+	ODB=$(3) STATE=$(4)/$(1).include/state.vh \
+	    $(OPENROAD) scripts/checks/state_list.tcl >> $(4)/$(1).netlist.log 2>&1 || status=1; \
+	$(IVERILOG) -I $(4)/$(1).include -s gate_tb -o $(4)/$(1).vvp $(SIM_MODELS) scripts/checks/gate_tb.sv \
+	    $(4)/$(1).ferret_drs.v $(4)/$(1).ferret_upper.v > $(4)/$(1).compile.log 2>&1 || status=1; \
 	timeout $(SIM_TIMEOUT) vvp -n $(4)/$(1).vvp $(5) > $(4)/$(1).sim.log 2>&1 || status=1; \
 	grep -q "^PASS" $(4)/$(1).sim.log || status=1
 endef
@@ -150,11 +157,13 @@ check-domain-off: $(CHECKS_DIR)/cells.v
 	@mkdir -p $(GATE_OUT)
 	@status=0; \
 	$(call gate_run,domain_off,$(CHECK_TOP_ODB),$(CHECK_UPPER_ODB),$(GATE_OUT),+domain_off); \
-	$(call verdict,check-domain-off,$(CHECK_TOP_ODB) and $(CHECK_UPPER_ODB): clamps hold with VDD_Q off; upper queues served after two power-ups,$(GATE_OUT)/domain_off.*.log,$(GATE_OUT))
+	$(call verdict,check-domain-off,$(CHECK_TOP_ODB) and $(CHECK_UPPER_ODB): partition held unknown and clamps at 0 while VDD_Q is off and upper queues served from unknown after two power-ups,$(GATE_OUT)/domain_off.*.log,$(GATE_OUT))
 
 # The port register of dma_ready loses its reset, one clamp is held open,
-# and one clamp is fed through a buffer. Each run must fail for that reason.
-GATE_BAD_OUT = $(CHECKS_DIR)/bad/gate
+# one clamp is fed through a buffer, and a write queue flag of link bank L4
+# loses its reset. Each run must fail for that reason.
+GATE_BAD_OUT   = $(CHECKS_DIR)/bad/gate
+LOST_RESET_OUT = $(GATE_BAD_OUT)/partition
 
 check-xprop-bad: $(CHECKS_DIR)/cells.v
 	@mkdir -p $(GATE_BAD_OUT)
@@ -192,6 +201,19 @@ check-domain-off-bad: $(CHECKS_DIR)/cells.v
 	grep "^FAIL isolation" $(GATE_BAD_OUT)/clamp_buffered.list.log | grep -q "cursor_read_data\[0\] drives clamp_buffered_cell" \
 	    || { echo "check-domain-off-bad: FAIL (the clamp list failed, but not on the buffer)"; exit 1; }; \
 	echo "check-domain-off-bad: PASS (a buffer before a clamp is caught)"
+	@mkdir -p $(LOST_RESET_OUT)
+	@ODB=$(CHECK_UPPER_ODB) BROKEN=$(LOST_RESET_OUT)/lost_reset.odb \
+	    $(OPENROAD) tests/cases/domain_off_lost_reset.tcl > $(LOST_RESET_OUT)/lost_reset.log 2>&1 \
+	    || { echo "check-domain-off-bad: FAIL (the partition case could not be made, see $(LOST_RESET_OUT)/lost_reset.log)"; exit 1; }
+	@status=0; \
+	$(call gate_run,domain_off,$(CHECK_TOP_ODB),$(LOST_RESET_OUT)/lost_reset.odb,$(LOST_RESET_OUT),+domain_off +stop_on_fail); \
+	grep -h "^FAIL" $(LOST_RESET_OUT)/domain_off.sim.log; \
+	if [ $$status = 0 ]; then echo "check-domain-off-bad: FAIL (check-domain-off passed a partition register without reset)"; exit 1; fi; \
+	grep -q "^FAIL domain_off: stopped at the first failure" $(LOST_RESET_OUT)/domain_off.sim.log \
+	    || { echo "check-domain-off-bad: FAIL (the partition case did not run to its first failure)"; exit 1; }; \
+	awk '/^UPPER_ON at cycle/ { on = 1 } /^FAIL domain_off: cycle/ { exit !on }' $(LOST_RESET_OUT)/domain_off.sim.log \
+	    || { echo "check-domain-off-bad: FAIL (the partition case failed before the first power-up)"; exit 1; }; \
+	echo "check-domain-off-bad: PASS (a partition register without reset, unknown after power-up, is caught)"
 
 # -----------------------------------------------------------------------------
 # SLVT share

@@ -104,11 +104,13 @@ package ferret_model;
   // The netlist carries no supply pins, so the regulator model keeps the
   // state of VDD_Q here for the macro models of the partition. Instance
   // paths are matched in parts, because flattened netlists prefix and rejoin
-  // the hierarchical names.
+  // the hierarchical names. A macro comes back from a loss with random words,
+  // or with unknown ones where a four-state check sets vdd_q_loss_unknown.
 
-  bit          vdd_q_modelled = 1'b0;
-  bit          vdd_q_up       = 1'b0;
-  int unsigned vdd_q_losses   = 0;
+  bit          vdd_q_modelled     = 1'b0;
+  bit          vdd_q_up           = 1'b0;
+  int unsigned vdd_q_losses       = 0;
+  bit          vdd_q_loss_unknown = 1'b0;
 
   function automatic bit contains(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)

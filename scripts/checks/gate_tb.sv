@@ -6,6 +6,8 @@
 
 module gate_tb;
 
+  import ferret_model::set_rail;
+
   localparam int  QUEUES      = 2048;
   localparam int  UPPER_FIRST = 1024;
   localparam int  EXPECT_MAX  = 40;
@@ -79,13 +81,18 @@ module gate_tb;
   // Data output and enable of every clamp cell
 `include "clamps.vh"
 
+  // Registers and macros of the partition
+`include "state.vh"
+
   // =========================================================================
   // Error reporting
   // =========================================================================
 
   string       test;
-  int          errors = 0;
-  int unsigned cycle  = 0;
+  int          errors        = 0;
+  int unsigned cycle         = 0;
+  bit          released      = 1'b0;
+  int unsigned release_cycle = 0;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
@@ -119,8 +126,10 @@ module gate_tb;
     end
   end
 
-  // Credits while dma_ready is high, the whole pool again after it falls
-  int pool = POOL;
+  // Credits while dma_ready is high, the whole pool again after it falls.
+  // Holding them back stalls the visits, so that lists grow.
+  int pool         = POOL;
+  bit credits_held = 1'b0;
 
   always @(negedge core_clk) begin
     if (dma_ready !== 1'b1) begin
@@ -130,7 +139,7 @@ module gate_tb;
     else begin
       if (dma_req_valid === 1'b1)
         pool++;
-      dma_credit = pool > 0;
+      dma_credit = pool > 0 && !credits_held;
       if (dma_credit)
         pool--;
     end
@@ -140,9 +149,12 @@ module gate_tb;
   // Partition rail
   // =========================================================================
 
-  // In the domain-off run every partition output is unknown while the
-  // regulator reports VDD_Q off
-  bit rail_model = 1'b0;
+  // In the domain-off run VDD_Q follows the regulator's acknowledge. While it
+  // is off, every output and register of the partition is held unknown, and
+  // the macros lose their words. The registers come back unknown with it.
+  bit          rail_model = 1'b0;
+  bit          rail_up    = 1'b1;
+  int unsigned rail_ups   = 0;
 
   task automatic rail_off();
     force dut.u_upper.link_read_data   = 'x;
@@ -151,9 +163,13 @@ module gate_tb;
     force dut.u_upper.scan_out         = 'x;
     force dut.u_upper.mbist_done       = 1'bx;
     force dut.u_upper.mbist_fail       = 1'bx;
+    registers_hold();
+    registers_unknown();
   endtask
 
   task automatic rail_on();
+    registers_unknown();
+    registers_release();
     release dut.u_upper.link_read_data;
     release dut.u_upper.cursor_read_data;
     release dut.u_upper.cursor_carry;
@@ -162,14 +178,43 @@ module gate_tb;
     release dut.u_upper.mbist_fail;
   endtask
 
-  always @(pm_q_on_ack or rail_model) begin
+  // The macro models check for a partition clock with the rail off from the
+  // end of the cold start, which settles the clock gate
+  always @(pm_q_on_ack or rail_model or released) begin
     if (rail_model) begin
-      if (pm_q_on_ack === 1'b1)
+      set_rail(released, pm_q_on_ack === 1'b1);
+      if (pm_q_on_ack === 1'b1 && !rail_up) begin
         rail_on();
-      else
+        rail_ups++;
+      end
+      else if (pm_q_on_ack !== 1'b1 && rail_up)
         rail_off();
+      rail_up = pm_q_on_ack === 1'b1;
     end
   end
+
+  // The partition clock stays stopped for some cycles after the rail comes
+  // back, so its registers must still be unknown at the next falling edge
+  always @(posedge pm_q_on_ack) begin
+    if (rail_model) begin
+      @(negedge core_clk);
+      if (registers_known() != 0)
+        fail($sformatf("%0d of %0d partition registers known as VDD_Q comes on",
+                       registers_known(), REGISTERS));
+    end
+  end
+
+  // Every macro of the partition on VDD_Q, and its words dropped at the
+  // latest loss once the partition is on again
+  task automatic expect_macros_dropped();
+    int unsigned losses;
+    losses = ferret_model::vdd_q_losses;
+    if (macros_switched() != MACROS)
+      fail($sformatf("%0d of %0d partition macros on VDD_Q", macros_switched(), MACROS));
+    else if (macros_dropped(losses) != MACROS)
+      fail($sformatf("%0d of %0d partition macros dropped their words at VDD_Q loss %0d",
+                     macros_dropped(losses), MACROS, losses));
+  endtask
 
   // =========================================================================
   // Port monitor
@@ -177,8 +222,6 @@ module gate_tb;
 
   // Ports are sampled on the falling edge, half a cycle clear of the rising
   // edge that moves them
-  bit          released      = 1'b0;
-  int unsigned release_cycle = 0;
   bit          reset_edge    = 1'b0;
   int unsigned reset_edges   = 0;
 
@@ -351,6 +394,32 @@ module gate_tb;
     end
   end
 
+  // Link writes and reads of each upper link bank
+  // A session that reaches no upper link bank cannot show a link lost with
+  // the rail, so it fails.
+  int link_writes [4];
+  int link_reads  [4];
+
+  always @(negedge core_clk) begin
+    if (released && rail_model && pm_q_on_ack === 1'b1)
+      for (int bank = 0; bank < 4; bank++) begin
+        if (dut.u_upper.link_write0_enable[bank] === 1'b1 || dut.u_upper.link_write1_enable[bank] === 1'b1)
+          link_writes[bank]++;
+        if (dut.u_upper.link_read_enable[bank] === 1'b1)
+          link_reads[bank]++;
+      end
+  end
+
+  task automatic expect_links(string session);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (link_writes[bank] == 0 || link_reads[bank] == 0)
+        fail($sformatf("%s: upper link bank L%0d written %0d and read %0d times", session, bank + 4,
+                       link_writes[bank], link_reads[bank]));
+      link_writes[bank] = 0;
+      link_reads[bank]  = 0;
+    end
+  endtask
+
   // =========================================================================
   // Stimulus
   // =========================================================================
@@ -478,13 +547,23 @@ module gate_tb;
   // =========================================================================
 
   // One upper queue in each upper link bank and in each half of both upper
-  // cursor banks, and one lower queue beside them
+  // cursor banks, and one lower queue beside them. Then twelve upper queues
+  // of one tenant, rung with credits held back. The first five fill the
+  // visit slots and the rest wait in the tenant's list, whose links go to
+  // all four upper link banks and are read back from them.
   task automatic upper_traffic(longint unsigned base);
     ring(1024, 2, 2, base + 64'h0000_0002_0000_0F00, 700);
     ring(1029, 3, 2, base + 64'h0000_0003_0000_0000, 512);
     ring(1538, 4, 2, base + 64'h0000_0004_0000_1FC0, 300);
     ring(2047, 5, 2, base + 64'h0000_0005_0000_0080, 1000);
     ring(12, 6, 0, base + 64'h0000_0006_0000_0000, 256);
+
+    credits_held = 1'b1;
+    ring(1200, 7, 2, base + 64'h0000_0008_0000_0000, 3000);
+    for (int queue = 1201; queue <= 1211; queue++)
+      ring(queue, 7, 2, base + 64'h0000_0008_0001_0000 + 64'(queue - 1201) * 64'h1000, 200);
+    tick(20);
+    credits_held = 1'b0;
   endtask
 
   // The cold start is twice the shortest, which the xprop run covers
@@ -505,12 +584,14 @@ module gate_tb;
     configure(4'h5, 0, 1);
     wait_power("UPPER_ON", 1'b1, 1, 4000);
     $display("UPPER_ON at cycle %0d", cycle);
+    expect_macros_dropped();
     configure(4'h4, 0, 1);
     configure(4'h2, 2, 4096);
     configure(4'h3, 3, 2);
     tick(10);
     upper_traffic(64'd0);
     wait_drained(1000);
+    expect_links("first power-up");
     $display("upper queues served at cycle %0d", cycle);
 
     // Power-down, the rail off again with the lower half running
@@ -525,14 +606,18 @@ module gate_tb;
     configure(4'h5, 0, 1);
     wait_power("second UPPER_ON", 1'b1, 2, 4000);
     $display("second UPPER_ON at cycle %0d", cycle);
+    expect_macros_dropped();
     configure(4'h4, 0, 2);
     configure(4'h2, 2, 4096);
     tick(10);
     upper_traffic(64'h0000_0100_0000_0000);
     wait_drained(1000);
+    expect_links("second power-up");
     $display("upper queues served again at cycle %0d", cycle);
     if (pm_q_on_req !== 1'b1 || pm_q_on_ack !== 1'b1)
       fail("rail not on at the end");
+    if (rail_ups != 2)
+      fail($sformatf("VDD_Q came on %0d times, 2 were expected", rail_ups));
   endtask
 
   // =========================================================================
@@ -554,7 +639,12 @@ module gate_tb;
                  unknown_cycles[index]);
     if (clamp_cycles > 0)
       $display("FAIL %s: clamps open or unknown in %0d cycles with VDD_Q off", test, clamp_cycles);
-    if (errors == 0)
+    errors += int'(ferret_model::failures);
+    if (errors == 0 && rail_model)
+      $display("PASS %s: %0d cycles after reset, %0d requests, %0d status words checked, %0d registers and %0d macros unknown at each of %0d power-ups",
+               test, cycle - release_cycle, requests_seen, drained_seen + refused_seen + upper_on_seen + upper_off_seen,
+               REGISTERS, MACROS, rail_ups);
+    else if (errors == 0)
       $display("PASS %s: %0d cycles after reset, %0d requests, %0d status words checked", test, cycle - release_cycle,
                requests_seen, drained_seen + refused_seen + upper_on_seen + upper_off_seen);
     else

@@ -21,6 +21,7 @@ module fakeram7_256x34 (
   // Supply and injected fault
   bit          switched;
   int unsigned losses_seen;
+  logic        lost;
   bit          faulty;
   int          fault_row;
   int          fault_bit;
@@ -44,16 +45,36 @@ module fakeram7_256x34 (
       stored[fault_bit] = fault_value;
   endfunction
 
+  // Rows that an address with unknown bits may select
+  function automatic bit reachable(input int row);
+    for (int index = 0; index < 8; index++)
+      if (!$isunknown(addr_in[index]) && addr_in[index] != row[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Write
   // A macro on VDD_Q comes back from a loss of the rail with random
   // contents, which the model applies at its first clock edge after it.
+  // Four-state checks ask for unknown contents instead, shown at the output
+  // from the loss itself. A write that may or may not happen, or whose row
+  // is unknown, leaves every row that it may reach unknown.
+  assign lost = switched && ferret_model::vdd_q_loss_unknown && losses_seen != ferret_model::vdd_q_losses;
+
   always_ff @(posedge clk) begin
     if (switched && losses_seen != ferret_model::vdd_q_losses) begin
       losses_seen <= ferret_model::vdd_q_losses;
       for (int row = 0; row < 256; row++)
-        memory[row] <= 34'({$urandom, $urandom});
+        if (ferret_model::vdd_q_loss_unknown)
+          memory[row] <= 'x;
+        else
+          memory[row] <= 34'({$urandom, $urandom});
     end
-    if (ce_in && we_in) begin
+    if (ce_in !== 1'b0 && we_in !== 1'b0 && ($isunknown(ce_in) || $isunknown(we_in) || $isunknown(addr_in))) begin
+      for (int row = 0; row < 256; row++)
+        if (reachable(row))
+          memory[row] <= 'x;
+    end else if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end
   end
@@ -62,7 +83,9 @@ module fakeram7_256x34 (
   always_ff @(posedge clk) begin
     read_valid <= ce_in && !we_in;
     noise      <= noise + 8'd1;
-    if (ce_in && !we_in) begin
+    if (lost) begin
+      read_word <= 'x;
+    end else if (ce_in && !we_in) begin
       read_word <= stored(addr_in);
     end
   end
@@ -81,6 +104,6 @@ module fakeram7_256x34 (
 
   // Outside the cycle after a read, the last word is shown XOR a pattern that
   // is never zero and changes every cycle, so a late sample reads wrong data.
-  assign rd_out = read_valid ? read_word : read_word ^ {noise[1:0], {2{~noise, noise}}};
+  assign rd_out = lost ? 'x : read_valid ? read_word : read_word ^ {noise[1:0], {2{~noise, noise}}};
 
 endmodule
