@@ -394,7 +394,15 @@ at commit 71437fb; run R31 is ``make signoff`` from a clean clone of commit
        and its slew stage see the partition's pins through a view with no
        limit on them, the partition's sign-off drives its inputs with a
        BUFx4, and ``make flat-timing`` checks setup and hold only.
-     - Open. The next step is a limit on the view's input pins, so that
-       the top's repair and slew stage and its sign-off hold the slew at
-       the partition's pins, and a slew check in ``make flat-timing``.
-     - Not yet shown; the figures are the probe's on run R31.
+     - Open. ``make flat-timing`` checks slew and capacitance on every
+       pin of the flat design and fails on any violation (its bad case
+       takes two partition input cells to 352.7 ps). The cause lies in the
+       partition as well: its input buffers stand up to 134 um from their
+       pins (326 of 327 more than 10 um away), and that wire is driven from
+       the top. Run R32 put the buffers at the pins, and its partition
+       overflowed in global route along its west edge (27 overflows on M4
+       to M6); it also gave the views a 320 ps limit on their inputs, and
+       the top's repair then left a repeater that could not be legalized
+       (DPL-0036). Both were taken back.
+     - Run R33: flat timing fails on slew alone, 21 input cells at SS (up
+       to 622.0 ps at ``u_upper/input213/A``), 9 at TT and 6 at FF.

@@ -424,11 +424,15 @@ estimates.
        1.313% from the stand-in, against 3%
      - ``make ir-sum``, ``make ir-distributed``
    * - Domain-off four-state run
-     - pass: with VDD_Q off every clamp output is 0 and the partition's
-       unknown outputs go no further; after each of two power-ups with
+     - pass: while VDD_Q is off every output, register and macro word of
+       the partition is held unknown and every clamp output is 0; after
+       each of two power-ups, starting from that unknown state and with
        reconfiguration, queues in every upper link bank and both halves of
-       both upper cursor banks are scheduled correctly
-     - ``make check-domain-off`` on both final netlists
+       both upper cursor banks are scheduled correctly, and a list of
+       upper queues writes and reads links in all four upper link banks
+     - ``make check-domain-off`` at commit fa574db on both final netlists
+       of run R33, the layout of the repaired RTL (run R31 passed the
+       earlier form, which held only the partition's outputs unknown)
    * - Four-state run after a cold start
      - pass: no control output unknown in 400 cycles
      - ``make check-xprop``

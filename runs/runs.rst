@@ -91,6 +91,12 @@ R31   117fd0e  top        cts      +11.1       0            +7.2         --     
 R31   117fd0e  top        grouted  +4.5        0            +6.5         0          --        48    --
 R31   117fd0e  partition  final    +5.3        0            +10.5        0          0         48    1,534
 R31   117fd0e  top        final    +13.6       0            +5.8         0          0         48    11,908
+R32   dcc4d5f  partition  grouted  --          --           --           27         --        48    --
+R32   dcc4d5f  top        cts      -3.9        -0.004       +6.9         --         --        48    --
+R33   71461d7  top        cts      -5.4        -0.008       +6.5         --         --        48    --
+R33   71461d7  top        grouted  +11.5       0            +7.9         0          --        48    --
+R33   71461d7  partition  final    +15.6       0            +8.5         0          0         48    1,521
+R33   71461d7  top        final    +15.0       0            +6.0         0          0         48    12,163
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -274,3 +280,15 @@ timing. The hand-off set was built and read back from this run
 and ferret_drs_plan.png are now run R31's final layouts. Run R31's cts and
 grouted rows are the flow's own figures with the margins at the
 partition's pins.
+
+Run R32 is ``make signoff`` of commit dcc4d5f, the RTL of commit 5847876
+with two layout changes for IF-10: both levels stopped at global route
+(the partition on 27 overflows along its west edge, the top on a repeater
+that could not be legalized). Run R33 is ``make signoff`` from a clean
+clone of commit 71461d7 in one pass, which takes both changes back
+(runs/r32_r33_signoff.rst). Both levels met setup and hold, the partition
+at +15.6 ps and +8.5 ps and the top at +15.0 ps and +6.0 ps, and DRC and
+LVS are clean. Both failed goals on die area, because the outline followed
+the repaired RTL's larger synthesized area, which commit 224d613 has since
+frozen. Flat timing met setup and hold and failed its new slew check at the
+partition's input cells.

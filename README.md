@@ -28,7 +28,7 @@ square so that they show at this size. Run histories are in runs/runs.rst.
 
 **Release 1.0** is declared at commit 117fd0e, on run R31: one
 `make signoff` from a clean clone of that commit with an empty build folder,
-in one pass (runs/r31_signoff.rst). Every figure in this README comes from
+in one pass (runs/r31_signoff.rst). The figures of this section come from
 that run. The tag v1.0 is on the commit that records the run; the commits
 between 117fd0e and the tag change only documents, run records, pictures,
 runs/signoff.csv and the text of the pending IR row, so the design, its
@@ -87,31 +87,75 @@ sign-off check judges):
 - Every slack through an SRAM macro, and power and IR drop, are estimates:
   the kit's SRAM views are typical only.
 
+## Since release 1.0
+
+Main is ahead of release 1.0. Commit 5847876 mends two faults of the top's
+RTL, each with a bench case that fails before it: a memory BIST start taken
+just after a SET_UPPER beat no longer hangs the BIST and the power sequence,
+and a visit that waits for the splitter takes any number of doorbell adds,
+so a second add no longer holds `in_ready` low. The partition's RTL is
+unchanged. Later commits hold the domain-off run's whole partition unknown
+while VDD_Q is off (fa574db), add a slew and capacitance check to flat
+timing (5a5c618), freeze the core outline (224d613) and correct the
+interface and integration datasheets (94f3a0c).
+
+The layout of the repaired RTL is run R33, one `make signoff` of commit
+71461d7 from a clean clone with an empty build folder, in one pass
+(runs/r32_r33_signoff.rst). It is not signed off:
+
+| Level | `signoff run --record`, run R33 |
+|---|---|
+| partition `ferret_upper` | SIGNOFF FAIL, 27 checks passed, goals failed (die area) |
+| top `ferret_drs` | SIGNOFF FAIL, 26 checks passed, levels and goals failed, ir open |
+
+- **Die area over the locked limits:** 59,819 um2 at the top (59,500
+  allowed) and 13,484 um2 in the partition (13,405). The outline followed
+  the synthesized area, and the repaired RTL's 251 um2 more of top cells
+  grew the core by four rows. Commit 224d613 freezes the core at run R31's
+  280.908 by 182.250 um; its layout has not been built. The levels check
+  fails because the partition fails. Pending rows hold both figures.
+- **Slew at the partition's inputs (IF-10):** flat timing's new slew check
+  fails in every mode and corner: at SS 21 pins over the 320 ps limit, up
+  to 622.0 ps at `u_upper/input213/A`, and 6 at FF; no capacitance
+  violation. The partition's input buffers stand up to 134 um from their
+  pins, and that wire is driven from the top. Run R32 tried buffers at the
+  pins and a slew limit in the views; the first overflowed the partition's
+  global route and the second left a repeater that could not be legalized,
+  so both were taken back (the record says where).
+- **IR drop, top, VDD_Q:** 2.084% on sign-off's ir check, the 'tool:' row
+  of release 1.0.
+- Setup and hold pass at both levels and flat (figures below), as do DRC,
+  LVS, the bench, gate-level simulation and every other sign-off check.
+  Every own check but flat timing passes on the final netlists.
+
 ## Targets and results
 
-All figures are from run R31 (`make signoff` of commit 117fd0e;
-runs/r31_signoff.rst). Every slack through a macro, and power and IR drop,
-are estimates, because the SRAM views are typical only.
+All figures are from run R33 (`make signoff` of commit 71461d7, the
+repaired RTL; runs/r32_r33_signoff.rst), except the domain-off run, which
+is the check of commit fa574db on run R33's final netlists. Every slack
+through a macro, and power and IR drop, are estimates, because the SRAM
+views are typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Requests per cycle (8 or more active queues) | 1.0 for visits of two or more requests, one request every second cycle for visits of one request | 1.0 | bench workload run |
 | Cycles between visit starts | 2.0 at most | 2.0 | bench visit_rate run |
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
-| Setup and hold, partition, every mode and corner | no negative slack | +5.3 ps, +10.5 ps | sign-off: SIGNOFF PASS |
-| Setup and hold, top, every mode and corner | no negative slack | +13.6 ps, +5.8 ps | sign-off (through the partition's views) |
-| Setup and hold, flat across both levels | no negative slack | +3.8 ps at SS in func (a boundary path), +5.8 ps at FF | `make flat-timing` |
+| Setup and hold, partition, every mode and corner | no negative slack | +15.6 ps, +8.5 ps | sign-off (SIGNOFF FAIL on goals alone) |
+| Setup and hold, top, every mode and corner | no negative slack | +15.0 ps, +6.0 ps | sign-off (through the partition's views) |
+| Setup and hold, flat across both levels | no negative slack | +15.0 ps at SS (func), +6.1 ps at FF (func_qoff) | `make flat-timing` |
 | Routed design rules, LVS | clean | clean at both levels | sign-off |
-| Slew, capacitance and fanout | within limits | within limits at both levels on sign-off's checks; across the boundary, 33 partition input cells over the slew limit at SS and 9 at FF (IF-10) | sign-off; probe on both final netlists |
-| Static IR drop, partition share | 0.4% | 0.258% VDD, 0.259% VSS | sign-off |
-| Static IR drop, top share | 2.0% | VDD 1.225%, VSS 1.811%, VDD_Q 2.061% (over, 'tool:' row); stand-in `make ir-distributed` 0.139% VDD_Q, 0.791% VSS | sign-off, stand-in |
-| Static IR drop, both levels summed | 2.4% at peak, 3% at 1.25 times | VDD_Q 2.319% and 2.899%, VSS 2.070% and 2.588% | `make ir-sum` on sign-off's figures |
-| Placed cells, both levels | about 50,000 (planned size corrected to about 117,000, specification section 9.1) | 92,211 top and 13,096 partition by sign-off's placed_cells count (run R6 counted 117,332 with ties and buffers; pending row) | sign-off |
-| Die area | 59,500 um2 top, 13,405 um2 partition at most | 59,497 um2, 13,404 um2 | sign-off goals |
-| SLVT share | 28% of cells at most | 20.9% partition, 21.0% top | `make check-slvt` |
+| Slew, capacitance and fanout | within limits | within limits at both levels on sign-off's checks; flat, 21 partition input cells over the slew limit at SS (up to 622.0 ps), 9 at TT and 6 at FF, no capacitance violation (IF-10, missed) | sign-off; `make flat-timing` |
+| Static IR drop, partition share | 0.4% | 0.257% VDD, 0.266% VSS | sign-off |
+| Static IR drop, top share | 2.0% | VDD 1.078%, VSS 1.751%, VDD_Q 2.084% (over, 'tool:' row); stand-in `make ir-distributed` 0.139% VDD_Q, 0.677% VSS | sign-off, stand-in |
+| Static IR drop, both levels summed | 2.4% at peak, 3% at 1.25 times | VDD_Q 2.341% and 2.926%, VSS 2.017% and 2.521% | `make ir-sum` on sign-off's figures |
+| Placed cells, both levels | about 50,000 (planned size corrected to about 117,000, specification section 9.1) | 94,762 top and 12,995 partition by sign-off's placed_cells count (run R6 counted 117,332 with ties and buffers; pending row) | sign-off |
+| Die area | 59,500 um2 top, 13,405 um2 partition at most | 59,819 um2, 13,484 um2 (missed; outline frozen since, not yet built) | sign-off goals |
+| SLVT share | 28% of cells at most | 20.8% partition, 23.0% top | `make check-slvt` |
 | Mutants caught (sign-off bar 85% of 30) | 26 of 30 | partition 86.7%, top 90.0% | sign-off |
 | Coverage | 90% of lines and branches | top 100% lines, 99.7% branches; partition 100%, 100% | sign-off |
-| Scan shift, four-state and domain-off runs | pass | pass on the final netlists (20 chains, longest 644; 334 clamps at their pins) | own checks |
+| Scan shift and four-state run after a cold start | pass | pass on the final netlists (20 chains, longest 645; 334 clamps at their pins) | own checks |
+| Domain-off run (every register, macro word and output of the partition unknown while VDD_Q is off) | pass | pass on run R33's final netlists at commit fa574db (1,010 registers and 6 macros unknown at each of 2 power-ups) | own check |
 | Memory BIST, twelve macros | pass | pass on both final netlists (mbist and mbist_fault runs) | sign-off's gatesim check |
 
 ## Status
@@ -124,29 +168,39 @@ gate set in the tree stage (design review, IF-1 and IF-2); the slew
 stage's buffers clear of the macros (IF-7); the top's ECO on the
 partition's final views (IF-9); and the hold side of the views (IF-8: the
 FF view reads hold within 4.1 ps of flat timing, inside the 8 ps margin).
-Open: the items listed under Release, among them the slew at the
-partition's inputs (IF-10), which a probe of run R31's final netlists
-found. The top's slew stage had nothing to
-repair in run R31, so its route did not run; in run R30 that route peaked
-at 40.5 GB of the machine's 47 GB.
+The top's slew stage had nothing to repair in runs R31 and R33, so its
+route did not run; in run R30 that route peaked at 40.5 GB of the machine's
+47 GB.
+
+Open at main: a clean `make signoff` of main with the frozen outline, which
+must bring the die areas back within their limits; the slew at the
+partition's inputs (IF-10), which flat timing now checks and fails; the
+top's VDD_Q 'tool:' row; the boundary setup through the views (IF-8); the
+size row; and the hand-off set, release check, boundary comparison and
+pictures of the repaired RTL's layout, which were not made from run R33
+(those in runs/ and the integration datasheet are run R31's).
 
 ## RTL freeze
 
-The RTL was frozen at commit 0f6052c. The one change since, commit 51f1006,
-fixes design fault DR-18, found by a failing bench case; its reason is
-recorded in runs/r11_top_routed.rst. Synthesis of that RTL gives the areas
-below, and the outline follows from 52% utilization at an aspect ratio of
-about 3:2, with the partition included (the floorplan datasheet, section 1).
-The outline did not change with the fix. Commit 0e7b3cb changes the top's
-synthesis (its register arrays are mapped one entry to a word), not the
-RTL; its synthesis gave 88,947 cells against 88,583 (run R16).
+The RTL was frozen at commit 0f6052c. Two changes since fix design faults
+found by failing bench cases: commit 51f1006 (DR-18, recorded in
+runs/r11_top_routed.rst) and commit 5847876, which lets a memory BIST start
+with a SET_UPPER pending and lets a visit that waits for the splitter take any
+number of doorbell adds (recorded in runs/r32_r33_signoff.rst). Neither changes
+the partition's RTL. The outline followed from 52% utilization at an aspect
+ratio of about 3:2 of the frozen RTL's synthesis, with the partition included
+(the floorplan datasheet, section 1), and is frozen at that size since
+commit 224d613, because the die areas are locked limits. Commit 0e7b3cb
+changes the top's synthesis (its register arrays are mapped one entry to a
+word), not the RTL; its synthesis gave 88,947 cells against 88,583 (run
+R16).
 
 | Figure | Value |
 |---|---|
-| Synthesized cell area, top | 10,439 um2 (10,431 um2 at commit 0f6052c) |
+| Synthesized cell area, top | 10,690.5 um2 at commit 5847876 (10,439 um2 before it, 10,431 um2 at commit 0f6052c) |
 | Synthesized cell area, partition | 1,281 um2 |
 | Macro area, 6 SRAMs at each level | 7,086 um2 each |
-| Core | 280.908 x 182.250 um (50.6% utilization from synthesis) |
+| Core | 280.908 x 182.250 um (50.6% utilization from synthesis before commit 5847876, 51.1% after) |
 | Die | 298.188 x 199.530 um, 59,497 um2 |
 | Partition die | 73.548 x 182.250 um, 13,404 um2 |
 
@@ -158,8 +212,9 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/ferret_drs.toml --only lock,design,bench,mutants,coverage`,
 the flow of both levels through the top's global placement with its
-constraint, macro and supply gates, the floorplan check and three of the own
-checks on their bad inputs (chains and bumps, SLVT share, IR sum), and
+constraint, macro and supply gates, the floorplan check and four of the own
+checks on their bad inputs (chains and bumps, SLVT share, IR sum, flat
+timing), and
 `signoff run --early` on both levels. Other targets:
 
 | Target | Result |
@@ -176,7 +231,7 @@ checks on their bad inputs (chains and bumps, SLVT share, IR sum), and
 | `make picture-plan` | the top's plan view by cell kind into runs/ferret_drs_plan.png |
 | `make signoff` | `make signoff-build` with the partition's `signoff run --record` beside the top's routing, then the top's `signoff run --record` and the own checks (`SIGNOFF_FLAGS` gives other flags) |
 | `make check-scan`, `check-xprop`, `check-domain-off`, `check-slvt`, `check-floorplan` | the own checks, each with a `-bad` twin that must fail |
-| `make flat-timing`, `make ir-sum` | flat timing across both levels and the summed IR drop, from the sign-off runs |
+| `make flat-timing`, `make ir-sum` | flat timing across both levels (setup, hold, slew and capacitance on every pin) and the summed IR drop, from the sign-off runs |
 | `make boundary-compare` | flat timing's worst 20 boundary paths of each check and mode and corner, timed again through the partition's views as the top's sign-off reads them (a report; after `make flat-timing`) |
 | `make ir-distributed` | the top's drop on VDD_Q and VSS with the partition's current let in every 5.4 um of its supply straps, summed with the partition's own drop (stand-in for sign-off's ir check at the top, see Status); `-bad` twin with whole straps |
 | `make signoff-build` | both levels to GDS and views from a clean checkout: the partition through its tree, then the partition to its final stage (`UPPER_CORES` threads, 6) beside the top to its detailed route against the partition's tree-stage views (`TOP_CORES`, 12), then the partition's final views, the top's ECO, slew, swap and final stages on them and the hand-off views |
