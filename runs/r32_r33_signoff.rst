@@ -42,8 +42,9 @@ twelve, and ``signoff run`` 1.6d judged both levels.
 After the run, at commit fa574db on run R33's final databases:
 ``make check-domain-off`` and ``make check-domain-off-bad`` in the form
 that holds the whole partition unknown while VDD_Q is off. The hand-off
-set, ``make release-check``, ``make boundary-compare`` and the pictures were
-not made from this run.
+set, ``make release-check`` and ``make boundary-compare`` were not made
+from this run. ``make pictures-routed picture-plan`` was run on it, and the
+routed pictures in this folder are now run R33's.
 
 2 Run R32
 =========
@@ -190,6 +191,5 @@ Flat timing setup, hold                +3.8, +5.8 ps   +15.0, +6.1 ps
 ==================
 
 The hand-off set, its read-back, ``make release-check``,
-``make boundary-compare``, ``make clock-report`` and the layout pictures
-were not made from run R33; those of the README and the integration
-datasheet come from run R31.
+``make boundary-compare`` and ``make clock-report`` were not made from run
+R33; those of the integration datasheet come from run R31.

@@ -291,4 +291,5 @@ at +15.6 ps and +8.5 ps and the top at +15.0 ps and +6.0 ps, and DRC and
 LVS are clean. Both failed goals on die area, because the outline followed
 the repaired RTL's larger synthesized area, which commit 224d613 has since
 frozen. Flat timing met setup and hold and failed its new slew check at the
-partition's input cells.
+partition's input cells. ferret_drs_routed.png, ferret_upper_routed.png
+and ferret_drs_plan.png are now run R33's final layouts.

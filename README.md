@@ -15,7 +15,7 @@ switched rail VDD_Q.
 
 ![Top level by cell kind](runs/ferret_drs_plan.png)
 
-The picture shows the routed top level `ferret_drs` of run R31 by cell kind
+The picture shows the routed top level `ferret_drs` of run R33 by cell kind
 (`make picture-plan`, scripts/plan_picture.py, from its final DEF): standard
 cells grey, the SRAM macro columns yellow (cursor banks C0 and C1, then link
 banks L0 to L3), the partition `ferret_upper` blue on the east, its 334
@@ -176,9 +176,10 @@ Open at main: a clean `make signoff` of main with the frozen outline, which
 must bring the die areas back within their limits; the slew at the
 partition's inputs (IF-10), which flat timing now checks and fails; the
 top's VDD_Q 'tool:' row; the boundary setup through the views (IF-8); the
-size row; and the hand-off set, release check, boundary comparison and
-pictures of the repaired RTL's layout, which were not made from run R33
-(those in runs/ and the integration datasheet are run R31's).
+size row; and the hand-off set, release check and boundary comparison of
+the repaired RTL's layout, which were not made from run R33 (those of the
+integration datasheet are run R31's). The routed pictures in runs/ are run
+R33's.
 
 ## RTL freeze
 
