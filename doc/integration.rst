@@ -177,10 +177,11 @@ Step  Event                                                                Time
 
 VDD_Q thus has at least 320 ns within its range before the partition's clock
 starts. Counted in edges, the UPPER_ON word is offered at the 10th or 11th
-``core_clk`` edge after the rail is reported on. Doorbells to upper queues
-are accepted from the cycle in which the UPPER_ON word enters the status
-queue, which can be before the word is offered, and by many cycles while the
-status port is held off. The firmware's side of both sequences is in the
+``core_clk`` edge after the rail is reported on. A doorbell to an upper
+queue is carried out, not refused, if it is decided (interface datasheet,
+section 3) from the cycle in which the UPPER_ON word enters the status queue
+on. That cycle can come before the word is offered, and by many cycles while
+the status port is held off. The firmware's side of both sequences is in the
 interface datasheet, section 7.2.
 
 5 Isolation

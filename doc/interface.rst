@@ -91,7 +91,10 @@ as section 7.3 states for the value that the register holds.
 ===============
 
 Once ``in_valid`` is high, ``in_valid`` and ``in_data`` must hold the beat
-until it is taken.
+until it is taken. A beat is accepted at a rising edge of ``core_clk`` with
+``in_valid`` and ``in_ready`` both high. Beats are decided in the order in
+which they are accepted. A beat accepted while the doorbell ahead of it waits
+(sections 5 and 6.4) is decided after that doorbell.
 
 3.1 Opcodes
 -----------
@@ -167,7 +170,7 @@ SET_UPPER    --         [0]            upper-half enable                        
 
 Other bits of a configuration beat are ignored, and so is a weight write to a
 tenant of TENANTS or above. A configuration write takes effect for every
-visit that is popped more than 4 cycles after the beat has been accepted. A
+visit that is popped more than 4 cycles after the beat has been decided. A
 visit popped within those 4 cycles may use the old or the new value. Each cut
 of a visit under way may use either MRRS, and a turn that is under way when a
 weight is written may use either weight.
@@ -338,10 +341,11 @@ reported off, an UPPER_OFF word is sent.
 Power-up starts when firmware writes upper-half enable 1 with the upper half
 off. The power request is raised, and once the rail is reported on, the upper
 half's clock starts with its reset held, its reset is released, isolation is
-released and an UPPER_ON word is sent. Doorbells to upper queues are accepted
-from the cycle in which the UPPER_ON word enters the status queue. This can
-be before the word is offered on ``st_data``, and by many cycles while the
-status port is held off. A change of the enable written during a sequence is
+released and an UPPER_ON word is sent. A doorbell to an upper queue is
+carried out, not refused, if it is decided from the cycle in which the
+UPPER_ON word enters the status queue on. That cycle can come before the
+word is offered on ``st_data``, and by many cycles while the status port is
+held off. A change of the enable written during a sequence is
 taken after the sequence ends. If the enable is written more than once during
 the sequence, the value written last is taken.
 
