@@ -403,6 +403,22 @@ at commit 71437fb; run R31 is ``make signoff`` from a clean clone of commit
        overflowed in global route along its west edge (27 overflows on M4
        to M6); it also gave the views a 320 ps limit on their inputs, and
        the top's repair then left a repeater that could not be legalized
-       (DPL-0036). Both were taken back.
+       (DPL-0036). Both were taken back. Each of the partition's 326
+       signal inputs but the clock now has a BUFx4 of its own at the top,
+       2 um outside the partition's edge at its pin, on a do-not-touch net:
+       the drive that the partition's constraints give its inputs, so that
+       its sign-off judges the slew at its first cells. The top's repair
+       times the long wire up to each driver against the cell's limit. The
+       floorplan check requires each input to be driven so, within 10 um,
+       with a far, a shared and a weaker driver as its bad case.
      - Run R33: flat timing fails on slew alone, 21 input cells at SS (up
-       to 622.0 ps at ``u_upper/input213/A``), 9 at TT and 6 at FF.
+       to 622.0 ps at ``u_upper/input213/A``), 9 at TT and 6 at FF. Trial
+       E1 of the drivers (the top from run R34's grid through global route
+       against run R34's tree-stage partition views, 4 threads): flat
+       timing on placement estimates (``make flat-timing-placed``) reads
+       no partition input cell over the limit at SS, against 92 (up to
+       567.8 ps) on run R34's own placement; at global route, after
+       repair, the drivers' inputs are at most 221.9 ps and their outputs
+       103.0 ps, with no overflow, and setup and hold with the boundary
+       margins are +17.2 and +4.2 ps, against run R34's +6.1 and +8.5 ps.
+       The full run with the drivers is pending.

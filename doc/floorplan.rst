@@ -372,6 +372,21 @@ not heed the do-not-touch mark, so the top's repairs swap no pins. Each ECO
 session, the domain-off and four-state checks and the floorplan check
 require every partition output to drive its clamp alone within 10 um.
 
+Each signal input of the partition but its clock has a BUFx4 of its own
+(``upper_in_*``) at the top, placed 2 um outside the partition's edge level
+with its pin before global placement, with a do-not-touch net to the pin;
+like the clamps, the drivers are fixed through global placement and
+legalized with the other cells. A BUFx4 is the drive that the partition's
+constraints give each input, so the slew at the partition's first cells,
+which stand up to about 120 um inside its edge, is the one that the
+partition's sign-off judges. Driven instead from the top's logic west of
+the link bank column, up to about 160 um of wire away, that slew was over
+the kit's 320 ps limit at up to 33 first cells in flat timing, while each
+level passed on its own (design review, IF-10). The top's repair times the
+long wire up to each driver's input against the cell's own limit. The
+detailed placement stage, each ECO session and the floorplan check require
+every such input to be driven by its BUFx4 alone within 10 um.
+
 Two stages that keep the routing follow at both levels. The slew stage
 reads the extracted routes, gives each net with a load within 10% of the
 0.32 ns slew limit a buffer halfway between its driver and those loads, and

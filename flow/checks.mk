@@ -253,8 +253,8 @@ check-floorplan-chains-bad:
 	@! LEVEL=ferret_drs DESIGN=tests/cases/floorplan_chains_bad.def CASE_LEFS=tests/cases/floorplan_bad_partition.lef \
 	    CHAINS=tests/cases/scan_chains_bad.json BUMPS=tests/cases/bumps_bad.csv \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan_chains_bad.log 2>&1
-	@for rule in chain chain_domain chain_length chain_exclude chain_sync bump bump_pitch bump_supply bump_strap clamp; do \
+	@for rule in chain chain_domain chain_length chain_exclude chain_sync bump bump_pitch bump_supply bump_strap clamp input_driver; do \
 	    grep -q "^FAIL $$rule:" $(CHECKS_DIR)/floorplan_chains_bad.log \
 	        || { echo "check-floorplan-chains-bad: FAIL (no $$rule failure)"; exit 1; }; \
 	done
-	@echo "check-floorplan-chains-bad: PASS (every chain, bump and clamp rule fails on the bad case)"
+	@echo "check-floorplan-chains-bad: PASS (every chain, bump, clamp and input driver rule fails on the bad case)"

@@ -291,6 +291,50 @@ if {$level eq "ferret_drs"} {
 }
 
 # -----------------------------------------------------------------------------
+# Partition input drivers
+# -----------------------------------------------------------------------------
+
+# Each signal input of the partition but its clock is driven alone by a BUFx4
+# of its own (upper_in_*) within driver_reach of the pin, on a do-not-touch
+# net: the drive that the partition's constraints give its inputs, so that
+# the slew at its first cells is the one that its sign-off judged
+set driver_reach 10.0
+if {$level eq "ferret_drs" && $partition ne ""} {
+    set driven 0
+    foreach iterm [$partition getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$mterm getName]
+        if {$pin eq "core_clk"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { fail input_driver "partition input $pin is not connected"; continue }
+        set others {}
+        foreach other [$net getITerms] {
+            if {$other ne $iterm} { lappend others $other }
+        }
+        set driver [expr {[llength $others] == 1 ? [[lindex $others 0] getInst] : ""}]
+        if {$driver eq "" || [llength [$net getBTerms]] || ![string match upper_in_* [plain [$driver getName]]]
+                || ![string match BUFx4_* [[$driver getMaster] getName]]} {
+            fail input_driver "partition input $pin is not driven by a BUFx4 upper_in_* alone ([llength $others] other pins on its net)"
+            continue
+        }
+        lassign [$iterm getAvgXY] ok px py
+        lassign [[lindex $others 0] getAvgXY] ok dx dy
+        set distance [microns [expr {abs($px - $dx) + abs($py - $dy)}]]
+        if {$distance > $driver_reach} {
+            fail input_driver [format "driver %s stands %.1f um from partition input %s" [plain [$driver getName]] $distance $pin]
+            continue
+        }
+        if {[file extension $design] ne ".def" && ![$net isDoNotTouch]} {
+            fail input_driver "net [$net getName] into partition input $pin is not do-not-touch"
+            continue
+        }
+        incr driven
+    }
+    puts "partition inputs driven alone within $driver_reach um: $driven"
+}
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 

@@ -53,6 +53,7 @@ join_region_groups
 detailed_placement -max_displacement {60 40}
 if {$level eq "ferret_drs"} {
     check_clamps_at_pins
+    check_input_drivers_at_pins
 }
 optimize_mirroring
 check_placement -verbose

@@ -59,6 +59,7 @@ proc estimate_and_read_extraction {} {
 
 proc legalize_and_save {stage} {
     check_clamps_at_pins
+    check_input_drivers_at_pins
     legalize_changed_cells
     global_route -end_incremental
     global_connect
@@ -103,6 +104,7 @@ switch $phase {
         read_snapshot $level_dir/eco_snapshot.txt
         file delete $level_dir/eco_access_nets.txt
         check_clamps_at_pins
+        check_input_drivers_at_pins
 
         repair_layers
         global_route -start_incremental -allow_congestion

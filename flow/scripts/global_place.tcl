@@ -74,6 +74,7 @@ remove_buffers
 buffer_ports
 if {$level eq "ferret_drs"} {
     place_clamps_at_pins
+    insert_partition_input_drivers
 }
 
 if {$::env(GLOBAL_TIMING_DRIVEN)} {
@@ -86,6 +87,7 @@ if {$::env(GLOBAL_TIMING_DRIVEN)} {
 # they fail the supply gate's connectivity check on this database.
 if {$level eq "ferret_drs"} {
     set_clamp_status PLACED
+    set_input_driver_status PLACED
 }
 
 # Cells added since the grid need their supply pins joined

@@ -417,6 +417,103 @@ proc set_clamp_status {status} {
     }
 }
 
+# -----------------------------------------------------------------------------
+# Partition input drivers
+# -----------------------------------------------------------------------------
+
+# The partition's signal inputs other than its clock
+proc partition_inputs {} {
+    set upper [[block] findInst u_upper]
+    if {$upper eq "NULL"} { error "no partition instance u_upper" }
+    set inputs {}
+    foreach iterm [$upper getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getName] eq "core_clk"} continue
+        if {[$iterm getNet] eq "NULL"} { error "partition input [$mterm getName] is not connected" }
+        lappend inputs $iterm
+    }
+    return $inputs
+}
+
+# Each signal input of the partition gets a BUFx4 of its own just outside the
+# partition's edge at its pin, one cell width beyond the clamps, and the net
+# from it to the pin is do-not-touch. That is the drive that the partition's
+# own constraints give every input (its set_driving_cell), so the slew at the
+# partition's first cells is the one that the partition's sign-off judges.
+# Driven from the top's logic instead, across the link bank column and the
+# pocket, that slew was over the limit in flat timing (design review, IF-10).
+# The drivers are fixed through global placement and movable after it.
+proc insert_partition_input_drivers {} {
+    set master [find_master BUFx4_ASAP7_75t_R]
+    set box [[[block] findInst u_upper] getBBox]
+    set gap [dbu 2.0]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set count 0
+    foreach iterm [partition_inputs] {
+        set net [$iterm getNet]
+        set driver [odb::dbInst_create [block] $master upper_in_$count]
+        set out [odb::dbNet_create [block] upper_in_${count}_out]
+        $iterm disconnect
+        $iterm connect $out
+        [$driver findITerm A] connect $net
+        [$driver findITerm Y] connect $out
+        $out setDoNotTouch 1
+        lassign [$iterm getAvgXY] ok px py
+        set distances [list [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}] \
+                            [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}]]
+        switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+            0 { set x [expr {[$box xMin] - $gap - $width}]; set y [expr {$py - $height / 2}] }
+            1 { set x [expr {[$box xMax] + $gap}];          set y [expr {$py - $height / 2}] }
+            2 { set x [expr {$px - $width / 2}];            set y [expr {[$box yMin] - $gap - $height}] }
+            3 { set x [expr {$px - $width / 2}];            set y [expr {[$box yMax] + $gap}] }
+        }
+        $driver setLocation [expr {int($x)}] [expr {int($y)}]
+        $driver setPlacementStatus FIRM
+        incr count
+    }
+    puts "partition inputs driven from their pins: $count"
+}
+
+proc set_input_driver_status {status} {
+    foreach iterm [partition_inputs] {
+        foreach other [[$iterm getNet] getITerms] {
+            if {[string match upper_in_* [[$other getInst] getName]]} {
+                [$other getInst] setPlacementStatus $status
+            }
+        }
+    }
+}
+
+# Each partition input driven alone by its BUFx4 within reach, on a
+# do-not-touch net
+proc check_input_drivers_at_pins {{reach 10.0}} {
+    set count 0
+    foreach iterm [partition_inputs] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        set others {}
+        foreach other [$net getITerms] {
+            if {$other ne $iterm} { lappend others $other }
+        }
+        set driver [[lindex $others 0] getInst]
+        if {[llength $others] != 1 || [llength [$net getBTerms]] || ![string match upper_in_* [$driver getName]]
+                || ![string match BUFx4_* [[$driver getMaster] getName]]} {
+            error "partition input $pin is not driven by its input driver alone"
+        }
+        if {![$net isDoNotTouch]} { error "net [$net getName] into partition input $pin is not do-not-touch" }
+        lassign [$iterm getAvgXY] ok px py
+        lassign [[lindex $others 0] getAvgXY] ok dx dy
+        set distance [microns [expr {abs($px - $dx) + abs($py - $dy)}]]
+        if {$distance > $reach} {
+            error "input driver [$driver getName] stands [format %.1f $distance] um from partition input $pin"
+        }
+        incr count
+    }
+    puts "partition inputs driven alone from within $reach um: $count"
+}
+
 # Each clamp within reach of its pin, on a do-not-touch net
 proc check_clamps_at_pins {{reach 10.0}} {
     set count 0

@@ -34,6 +34,30 @@ MACRO ferret_upper
         RECT 0 69.988 0.192 70.012 ;
     END
   END cursor_read_data[2]
+  PIN cursor_write_data[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0 19.988 0.192 20.012 ;
+    END
+  END cursor_write_data[0]
+  PIN cursor_write_data[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0 29.988 0.192 30.012 ;
+    END
+  END cursor_write_data[1]
+  PIN cursor_write_data[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0 39.988 0.192 40.012 ;
+    END
+  END cursor_write_data[2]
 END ferret_upper
 
 END LIBRARY

@@ -7,7 +7,9 @@
 # flop, u_ack_sync/stage0 is a synchronizer's first stage, and M9 carries a
 # strap of each supply for every bump column but the VDD strap of the first.
 # The clamp of cursor_read_data[0] stands 30 um from its pin, and a buffer
-# stands between cursor_read_data[1] and its clamp.
+# stands between cursor_read_data[1] and its clamp. The driver of
+# cursor_write_data[0] stands 30 um from its pin, cursor_write_data[1] shares
+# its net with a flop, and cursor_write_data[2] is driven by a BUFx2.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -18,7 +20,7 @@ DIEAREA ( 0 0 ) ( 200000 120000 ) ;
 ROW ROW_SOUTH asap7sc7p5t 10152 10260 N DO 3333 BY 1 STEP 54 0 ;
 ROW ROW_NORTH asap7sc7p5t 10152 109890 FS DO 3333 BY 1 STEP 54 0 ;
 
-COMPONENTS 12 ;
+COMPONENTS 15 ;
 - u_upper ferret_upper + FIXED ( 140000 10000 ) N ;
 - u_a/r0 SDFHx1_ASAP7_75t_L + PLACED ( 20034 10260 ) N ;
 - u_a/r1 SDFHx1_ASAP7_75t_L + PLACED ( 25002 10260 ) N ;
@@ -31,6 +33,9 @@ COMPONENTS 12 ;
 - u_b/hold1 BUFx2_ASAP7_75t_L + PLACED ( 138024 69930 ) N ;
 - u_clamp_cursor/bit1 AND2x2_ASAP7_75t_L + PLACED ( 137484 69930 ) N ;
 - u_clamp_cursor/bit2 AND2x2_ASAP7_75t_L + PLACED ( 139050 79920 ) N ;
+- upper_in_0 BUFx4_ASAP7_75t_L + PLACED ( 110052 29970 ) N ;
+- upper_in_1 BUFx4_ASAP7_75t_L + PLACED ( 138024 39960 ) N ;
+- upper_in_2 BUFx2_ASAP7_75t_L + PLACED ( 138024 49950 ) N ;
 END COMPONENTS
 
 PINS 1 ;
@@ -51,12 +56,15 @@ SPECIALNETS 3 ;
     NEW M9 1600 + SHAPE STRIPE ( 196600 0 ) ( 196600 120000 ) ;
 END SPECIALNETS
 
-NETS 4 ;
+NETS 7 ;
 - scan_en ( PIN scan_en ) ( u_a/r0 SE ) ( u_a/r1 SE ) ( u_a/r2 SE ) ( u_b/r_over SE )
   ( u_power_ctrl/u_ack_sync/stage0 SE ) ( u_power_ctrl/u_ack_sync/q SE ) ;
 - read_data_0 ( u_upper cursor_read_data[0] ) ( u_clamp_cursor/bit0 A ) ;
 - read_data_1 ( u_upper cursor_read_data[1] ) ( u_b/hold1 A ) ;
 - read_data_2 ( u_upper cursor_read_data[2] ) ( u_clamp_cursor/bit2 A ) ;
+- write_data_0 ( upper_in_0 Y ) ( u_upper cursor_write_data[0] ) ;
+- write_data_1 ( upper_in_1 Y ) ( u_upper cursor_write_data[1] ) ( u_a/r1 D ) ;
+- write_data_2 ( upper_in_2 Y ) ( u_upper cursor_write_data[2] ) ;
 END NETS
 
 END DESIGN
