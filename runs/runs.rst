@@ -97,6 +97,11 @@ R33   71461d7  top        cts      -5.4        -0.008       +6.5         --     
 R33   71461d7  top        grouted  +11.5       0            +7.9         0          --        48    --
 R33   71461d7  partition  final    +15.6       0            +8.5         0          0         48    1,521
 R33   71461d7  top        final    +15.0       0            +6.0         0          0         48    12,163
+R34   7afd1c1  top        cts      +12.0       0            +7.3         --         --        48    --
+R34   7afd1c1  top        grouted  +6.1        0            +8.5         0          --        48    --
+R34   7afd1c1  partition  final    +5.3        0            +10.5        0          0         48    1,534
+R34   7afd1c1  top        final    +15.6       0            +6.0         0          0         48    12,117
+E1    d86f8d0  top        grouted  +17.2       0            +4.2         0          --        48    --
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -293,3 +298,18 @@ the repaired RTL's larger synthesized area, which commit 224d613 has since
 frozen. Flat timing met setup and hold and failed its new slew check at the
 partition's input cells. ferret_drs_routed.png, ferret_upper_routed.png
 and ferret_drs_plan.png are now run R33's final layouts.
+
+Run R34 is ``make signoff`` from a clean clone of commit 7afd1c1 in one
+pass, with the core outline frozen at 280.908 by 182.250 um
+(runs/r34_signoff.rst). Both dies are within their limits again (59,497
+and 13,404 um2). The partition is SIGNOFF PASS, after its sign-off was run
+again during the run with the stale die-area rows removed, and the top is
+SIGNOFF OPEN on the VDD_Q 'tool:' row alone, at +15.6 ps setup and
++6.0 ps hold. Flat timing met setup and hold and failed on slew at 36
+partition input cells at SS. Trial E1 is the top with the input drivers of
+commit d86f8d0, which drive each partition input from a BUFx4 at its pin
+(their nets were then named like the drivers; the commit renames them),
+built by hand from run
+R34's grid through global route at four threads on run R34's tree-stage
+partition views (design review, IF-10); its row has the margins at the
+partition's pins, like the cts and grouted rows of runs R31 to R34.

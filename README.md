@@ -96,90 +96,97 @@ and a visit that waits for the splitter takes any number of doorbell adds,
 so a second add no longer holds `in_ready` low. The partition's RTL is
 unchanged. Later commits hold the domain-off run's whole partition unknown
 while VDD_Q is off (fa574db), add a slew and capacitance check to flat
-timing (5a5c618), freeze the core outline (224d613) and correct the
-interface and integration datasheets (94f3a0c).
+timing (5a5c618), freeze the core outline (224d613), correct the interface
+and integration datasheets (94f3a0c, 5b6366d) and drive each partition
+input from a BUFx4 at its pin (d86f8d0, IF-10).
 
-The layout of the repaired RTL is run R33, one `make signoff` of commit
-71461d7 from a clean clone with an empty build folder, in one pass
-(runs/r32_r33_signoff.rst). It is not signed off:
+The layout of the repaired RTL is run R34, one `make signoff` of commit
+7afd1c1 from a clean clone with an empty build folder, in one pass
+(runs/r34_signoff.rst). The checkout still held the pending rows of the
+die areas that run R33 had missed, and the partition's sign-off asked for
+their removal; during the run they were removed (commit fbff66d) and the
+partition's sign-off was run again on its unchanged final database.
 
-| Level | `signoff run --record`, run R33 |
+| Level | `signoff run --record`, run R34 |
 |---|---|
-| partition `ferret_upper` | SIGNOFF FAIL, 27 checks passed, goals failed (die area) |
-| top `ferret_drs` | SIGNOFF FAIL, 26 checks passed, levels and goals failed, ir open |
+| partition `ferret_upper` | SIGNOFF PASS, 28 checks |
+| top `ferret_drs` | SIGNOFF OPEN, 28 checks passed, ir open on the 'tool:' row |
 
-- **Die area over the locked limits:** 59,819 um2 at the top (59,500
-  allowed) and 13,484 um2 in the partition (13,405). The outline followed
-  the synthesized area, and the repaired RTL's 251 um2 more of top cells
-  grew the core by four rows. Commit 224d613 freezes the core at run R31's
-  280.908 by 182.250 um; its layout has not been built. The levels check
-  fails because the partition fails. Pending rows hold both figures.
-- **Slew at the partition's inputs (IF-10):** flat timing's new slew check
-  fails in every mode and corner: at SS 21 pins over the 320 ps limit, up
-  to 622.0 ps at `u_upper/input213/A`, and 6 at FF; no capacitance
-  violation. The partition's input buffers stand up to 134 um from their
-  pins, and that wire is driven from the top. Run R32 tried buffers at the
-  pins and a slew limit in the views; the first overflowed the partition's
-  global route and the second left a repeater that could not be legalized,
-  so both were taken back (the record says where).
-- **IR drop, top, VDD_Q:** 2.084% on sign-off's ir check, the 'tool:' row
-  of release 1.0.
-- Setup and hold pass at both levels and flat (figures below), as do DRC,
-  LVS, the bench, gate-level simulation and every other sign-off check.
-  Every own check but flat timing passes on the final netlists.
+Signed off: the partition. Open, each with its figure and cause:
+
+- **IR drop, top, VDD_Q:** 2.061% on sign-off's ir check, the 'tool:' row
+  of release 1.0, tried again in run R34 with the same figure. The
+  stand-in `make ir-distributed` reads 0.139%, and `make ir-sum` 2.319% at
+  peak and 2.899% at 1.25 times peak, within the 2.4% and 3%.
+- **Slew at the partition's inputs (IF-10):** flat timing's slew check
+  fails in every mode and corner: at SS 36 of the partition's input cells
+  over the 320 ps limit, up to 487.8 ps at `u_upper/input44/A`, 16 at TT
+  and 11 at FF; no capacitance violation. The top drives those inputs
+  across the link bank column, up to about 160 um, and the partition's own
+  wire to its first cells is up to about 120 um more. Commit d86f8d0 gives
+  each of the 326 inputs a BUFx4 of its own at the pin, the drive that the
+  partition's constraints assume. Its trial E1 (the top through global
+  route on run R34's grid) read no partition input cell over the limit on
+  placement estimates, against 92 for run R34's placement, with no overflow
+  and setup +17.2 ps, hold +4.2 ps with the boundary margins. Main holds
+  that commit; its full run has not ended, so no figure of this README
+  comes from it.
+- **Boundary setup through the timing views (IF-8)**, the **size** row,
+  the **hand-off shift SDC** (`scan_out[18]`, `scan_out[19]`) and the
+  **typical-only SRAM views**, as in release 1.0.
+- **Not made from run R34:** the hand-off set, `make release-check`,
+  `make boundary-compare`, `make clock-report` and the layout pictures
+  (those in runs/ are run R33's, whose floorplan is the same but four rows
+  taller).
 
 ## Targets and results
 
-All figures are from run R33 (`make signoff` of commit 71461d7, the
-repaired RTL; runs/r32_r33_signoff.rst), except the domain-off run, which
-is the check of commit fa574db on run R33's final netlists. Every slack
-through a macro, and power and IR drop, are estimates, because the SRAM
-views are typical only.
+All figures are from run R34 (`make signoff` of commit 7afd1c1;
+runs/r34_signoff.rst). Every slack through a macro, and power and IR drop,
+are estimates, because the SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Requests per cycle (8 or more active queues) | 1.0 for visits of two or more requests, one request every second cycle for visits of one request | 1.0 | bench workload run |
 | Cycles between visit starts | 2.0 at most | 2.0 | bench visit_rate run |
 | Doorbell latency, idle scheduler | 11 cycles at most | 10 | bench latency run |
-| Setup and hold, partition, every mode and corner | no negative slack | +15.6 ps, +8.5 ps | sign-off (SIGNOFF FAIL on goals alone) |
-| Setup and hold, top, every mode and corner | no negative slack | +15.0 ps, +6.0 ps | sign-off (through the partition's views) |
-| Setup and hold, flat across both levels | no negative slack | +15.0 ps at SS (func), +6.1 ps at FF (func_qoff) | `make flat-timing` |
+| Setup and hold, partition, every mode and corner | no negative slack | +5.3 ps, +10.5 ps | sign-off (SIGNOFF PASS) |
+| Setup and hold, top, every mode and corner | no negative slack | +15.6 ps, +6.0 ps | sign-off (through the partition's views) |
+| Setup and hold, flat across both levels | no negative slack | +15.6 ps at SS (func), +6.0 ps at FF (func_qoff) | `make flat-timing` |
 | Routed design rules, LVS | clean | clean at both levels | sign-off |
-| Slew, capacitance and fanout | within limits | within limits at both levels on sign-off's checks; flat, 21 partition input cells over the slew limit at SS (up to 622.0 ps), 9 at TT and 6 at FF, no capacitance violation (IF-10, missed) | sign-off; `make flat-timing` |
-| Static IR drop, partition share | 0.4% | 0.257% VDD, 0.266% VSS | sign-off |
-| Static IR drop, top share | 2.0% | VDD 1.078%, VSS 1.751%, VDD_Q 2.084% (over, 'tool:' row); stand-in `make ir-distributed` 0.139% VDD_Q, 0.677% VSS | sign-off, stand-in |
-| Static IR drop, both levels summed | 2.4% at peak, 3% at 1.25 times | VDD_Q 2.341% and 2.926%, VSS 2.017% and 2.521% | `make ir-sum` on sign-off's figures |
-| Placed cells, both levels | about 50,000 (planned size corrected to about 117,000, specification section 9.1) | 94,762 top and 12,995 partition by sign-off's placed_cells count (run R6 counted 117,332 with ties and buffers; pending row) | sign-off |
-| Die area | 59,500 um2 top, 13,405 um2 partition at most | 59,819 um2, 13,484 um2 (missed; outline frozen since, not yet built) | sign-off goals |
-| SLVT share | 28% of cells at most | 20.8% partition, 23.0% top | `make check-slvt` |
+| Slew, capacitance and fanout | within limits | within limits at both levels on sign-off's checks; flat, 36 partition input cells over the slew limit at SS (up to 487.8 ps), 16 at TT and 11 at FF, no capacitance violation (IF-10, missed) | sign-off; `make flat-timing` |
+| Static IR drop, partition share | 0.4% | 0.258% VDD, 0.259% VSS | sign-off |
+| Static IR drop, top share | 2.0% | VDD 1.247%, VSS 1.811%, VDD_Q 2.061% (over, 'tool:' row); stand-in `make ir-distributed` 0.139% VDD_Q, 0.805% VSS | sign-off, stand-in |
+| Static IR drop, both levels summed | 2.4% at peak, 3% at 1.25 times | VDD_Q 2.319% and 2.899%, VSS 2.070% and 2.588% | `make ir-sum` on sign-off's figures |
+| Placed cells, both levels | about 50,000 (planned size corrected to about 117,000, specification section 9.1) | 94,379 top and 13,096 partition by sign-off's placed_cells count (run R6 counted 117,332 with ties and buffers; pending row) | sign-off |
+| Die area | 59,500 um2 top, 13,405 um2 partition at most | 59,497 um2, 13,404 um2 | sign-off goals |
+| SLVT share | 28% of cells at most | 20.9% partition, 22.6% top | `make check-slvt` |
 | Mutants caught (sign-off bar 85% of 30) | 26 of 30 | partition 86.7%, top 90.0% | sign-off |
 | Coverage | 90% of lines and branches | top 100% lines, 99.7% branches; partition 100%, 100% | sign-off |
 | Scan shift and four-state run after a cold start | pass | pass on the final netlists (20 chains, longest 645; 334 clamps at their pins) | own checks |
-| Domain-off run (every register, macro word and output of the partition unknown while VDD_Q is off) | pass | pass on run R33's final netlists at commit fa574db (1,010 registers and 6 macros unknown at each of 2 power-ups) | own check |
+| Domain-off run (every register, macro word and output of the partition unknown while VDD_Q is off) | pass | pass on the final netlists (1,010 registers and 6 macros unknown at each of 2 power-ups) | own check |
 | Memory BIST, twelve macros | pass | pass on both final netlists (mbist and mbist_fault runs) | sign-off's gatesim check |
 
 ## Status
 
 Closed in run R31, one clean `make signoff` of one commit: flat timing
-across both levels in every mode and corner (run R29, the last clean run
-before it, missed by 6.3 ps setup and 11.0 ps hold); every own check; the
-isolation clamps at their pins from placement on and the partition's clock
-gate set in the tree stage (design review, IF-1 and IF-2); the slew
-stage's buffers clear of the macros (IF-7); the top's ECO on the
-partition's final views (IF-9); and the hold side of the views (IF-8: the
-FF view reads hold within 4.1 ps of flat timing, inside the 8 ps margin).
-The top's slew stage had nothing to repair in runs R31 and R33, so its
-route did not run; in run R30 that route peaked at 40.5 GB of the machine's
-47 GB.
+setup and hold across both levels in every mode and corner; every own
+check but flat timing's later slew check; the isolation clamps at their
+pins from placement on and the partition's clock gate set in the tree
+stage (design review, IF-1 and IF-2); the slew stage's buffers clear of the
+macros (IF-7); the top's ECO on the partition's final views (IF-9); and the
+hold side of the views (IF-8). Closed in run R34: the layout of the
+repaired RTL within the locked die areas, with the partition signed off.
+The top's slew stage had nothing to repair in runs R31, R33 and R34, so its
+route did not run; in run R30 that route peaked at 40.5 GB of the
+machine's 47 GB.
 
-Open at main: a clean `make signoff` of main with the frozen outline, which
-must bring the die areas back within their limits; the slew at the
-partition's inputs (IF-10), which flat timing now checks and fails; the
-top's VDD_Q 'tool:' row; the boundary setup through the views (IF-8); the
-size row; and the hand-off set, release check and boundary comparison of
-the repaired RTL's layout, which were not made from run R33 (those of the
-integration datasheet are run R31's). The routed pictures in runs/ are run
-R33's.
+Open at main: the full run of commit d86f8d0's input drivers and flat
+timing's slew check (IF-10); the top's VDD_Q 'tool:' row; the boundary
+setup through the views (IF-8); the size row; and the hand-off set,
+release check and boundary comparison of the repaired RTL's layout, which
+were not made from runs R33 and R34 (those of the integration datasheet
+are run R31's).
 
 ## RTL freeze
 
