@@ -421,4 +421,8 @@ at commit 71437fb; run R31 is ``make signoff`` from a clean clone of commit
        repair, the drivers' inputs are at most 221.9 ps and their outputs
        103.0 ps, with no overflow, and setup and hold with the boundary
        margins are +17.2 and +4.2 ps, against run R34's +6.1 and +8.5 ps.
-       The full run with the drivers is pending.
+       Run R34 (``make signoff`` of commit 7afd1c1, without the drivers):
+       36 input cells over the limit at SS, up to 487.8 ps. Run R35
+       (``make signoff`` of commit fbff66d, with them) gave E1's figures
+       at the tree and global route and was stopped by hand during the
+       top's detailed route. No full run with the drivers has ended.

@@ -102,6 +102,8 @@ R34   7afd1c1  top        grouted  +6.1        0            +8.5         0      
 R34   7afd1c1  partition  final    +5.3        0            +10.5        0          0         48    1,534
 R34   7afd1c1  top        final    +15.6       0            +6.0         0          0         48    12,117
 E1    d86f8d0  top        grouted  +17.2       0            +4.2         0          --        48    --
+R35   fbff66d  top        cts      -15.3       -0.015       +7.0         --         --        48    --
+R35   fbff66d  top        grouted  +17.2       0            +4.2         0          --        48    --
 ====  =======  =========  =======  ==========  ===========  ===========  =========  ========  ====  ==========
 
 Runs R1 and R2 are described in the floorplan datasheet, section 11. Runs R2
@@ -312,4 +314,12 @@ commit d86f8d0, which drive each partition input from a BUFx4 at its pin
 built by hand from run
 R34's grid through global route at four threads on run R34's tree-stage
 partition views (design review, IF-10); its row has the margins at the
-partition's pins, like the cts and grouted rows of runs R31 to R34.
+partition's pins, like the cts and grouted rows of runs R31 to R35. Run
+R35 is ``make signoff`` from a clean clone of commit fbff66d, which holds
+the drivers with their nets renamed; started at 03:35 beside run R34's
+sign-off, it gave E1's figures again at the tree and global route (the
+tree stage's one miss is ``scan_out[19]`` in func, which global-route
+repair mends) and routed the partition, and it was stopped by hand at
+04:40, 28 minutes into the top's detailed route, since it could not end
+in the time at hand; the machine then ran run
+R34's release check, hand-off set and boundary comparison instead.

@@ -128,9 +128,12 @@ Signed off: the partition. Open, each with its figure and cause:
   partition's constraints assume. Its trial E1 (the top through global
   route on run R34's grid) read no partition input cell over the limit on
   placement estimates, against 92 for run R34's placement, with no overflow
-  and setup +17.2 ps, hold +4.2 ps with the boundary margins. Main holds
-  that commit; its full run has not ended, so no figure of this README
-  comes from it.
+  and setup +17.2 ps, hold +4.2 ps with the boundary margins. Run R35,
+  `make signoff` of commit fbff66d, gave the same figures at global route
+  and was stopped by hand during the top's detailed route, since it could
+  not end in the time at hand (runs/runs.rst). Main holds the drivers, but
+  no full run of them has ended, so no figure of this README comes from
+  them.
 - **Boundary setup through the timing views (IF-8)**, the **size** row,
   the **hand-off shift SDC** (`scan_out[18]`, `scan_out[19]`) and the
   **typical-only SRAM views**, as in release 1.0.
