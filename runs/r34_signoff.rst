@@ -34,9 +34,20 @@ that this replaces; its figures are identical.
 The top's ``drop/VDD_Q`` 'tool:' row was tried again in this run and is
 unchanged (2.0614%).
 
-Not made from this run: the hand-off set, ``make release-check``,
-``make boundary-compare``, ``make clock-report`` and the layout pictures
-(the pictures in this folder stay run R33's).
+After the run, in its build folder, from 04:38 to 05:30:
+``make release-check`` (partition SIGNOFF PASS, 29 checks; top SIGNOFF
+FAIL, 29 checks passed, ir failed on drop/VDD_Q, since the release bars
+take no pending row); ``make HANDOFF_BUILT=1 handoff-sdc handoff-set
+handoff-readback``, every level, mode and corner PASS
+(runs/handoff_readback_r34.txt; ``scan_out[18]`` and ``scan_out[19]``
+stay unconstrained in the top's shift mode); ``make boundary-compare``
+(the view reads setup out of the partition up to 16.5 ps better than flat
+timing in func at SS, 15.6 ps at TT, 17.1 ps at FF, and shift paths up to
+68.3 ps better; func_qoff lists no boundary path); ``make clock-report``
+(core_clk at SS: 10,932 top registers 280.7 to 350.7 ps, skew 70.0 ps;
+macros 332.1 to 374.2 ps, the partition's clock pin at 374.2 ps); and
+``make pictures-routed picture-plan``, whose pictures in this folder are
+now run R34's.
 
 2 Timeline
 ==========

@@ -15,7 +15,7 @@ switched rail VDD_Q.
 
 ![Top level by cell kind](runs/ferret_drs_plan.png)
 
-The picture shows the routed top level `ferret_drs` of run R33 by cell kind
+The picture shows the routed top level `ferret_drs` of run R34 by cell kind
 (`make picture-plan`, scripts/plan_picture.py, from its final DEF): standard
 cells grey, the SRAM macro columns yellow (cursor banks C0 and C1, then link
 banks L0 to L3), the partition `ferret_upper` blue on the east, its 334
@@ -134,13 +134,23 @@ Signed off: the partition. Open, each with its figure and cause:
   not end in the time at hand (runs/runs.rst). Main holds the drivers, but
   no full run of them has ended, so no figure of this README comes from
   them.
-- **Boundary setup through the timing views (IF-8)**, the **size** row,
-  the **hand-off shift SDC** (`scan_out[18]`, `scan_out[19]`) and the
-  **typical-only SRAM views**, as in release 1.0.
-- **Not made from run R34:** the hand-off set, `make release-check`,
-  `make boundary-compare`, `make clock-report` and the layout pictures
-  (those in runs/ are run R33's, whose floorplan is the same but four rows
-  taller).
+- **Boundary setup through the timing views (IF-8):** on run R34,
+  `make boundary-compare` reads setup paths out of the partition up to
+  16.5 ps better through its SS view than in flat timing (func), and shift
+  paths up to 68.3 ps better; flat timing meets setup and hold and stays
+  the boundary's check of record.
+- The **size** row, the **hand-off shift SDC** (`scan_out[18]`,
+  `scan_out[19]`) and the **typical-only SRAM views**, as in release 1.0.
+
+Made from run R34 after it, in its build folder: `make release-check`
+(partition SIGNOFF PASS, 29 checks; top SIGNOFF FAIL, 29 checks passed,
+ir failed, since the release bars take no pending row); the hand-off set
+by `make HANDOFF_BUILT=1 handoff-sdc handoff-set handoff-readback`, read
+back clean in every level, mode and corner (runs/handoff_readback_r34.txt;
+the integration datasheet's figures stay release 1.0's);
+`make boundary-compare`; `make clock-report` (core_clk skew 70.0 ps over
+the top's 10,932 registers at SS, the partition's clock pin at 374.2 ps);
+and `make pictures-routed picture-plan`, whose pictures are now in runs/.
 
 ## Targets and results
 
@@ -185,11 +195,10 @@ route did not run; in run R30 that route peaked at 40.5 GB of the
 machine's 47 GB.
 
 Open at main: the full run of commit d86f8d0's input drivers and flat
-timing's slew check (IF-10); the top's VDD_Q 'tool:' row; the boundary
-setup through the views (IF-8); the size row; and the hand-off set,
-release check and boundary comparison of the repaired RTL's layout, which
-were not made from runs R33 and R34 (those of the integration datasheet
-are run R31's).
+timing's slew check (IF-10); the top's VDD_Q 'tool:' row, which also fails
+the top's release check; the boundary setup through the views (IF-8); and
+the size row. The integration datasheet's figures are release 1.0's (run
+R31); run R34's hand-off set reads back clean but has not replaced them.
 
 ## RTL freeze
 
