@@ -400,7 +400,7 @@ power-sources: $(TOP_DIR)/pdn.odb
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: bench mutants coverage early
+.PHONY: bench mutants coverage faults early
 bench:
 	signoff run signoff/ferret_drs.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
@@ -409,6 +409,47 @@ mutants:
 
 coverage:
 	signoff run signoff/ferret_drs.toml --only coverage --out $(SIGNOFF_OUT)/coverage
+
+faults:
+	signoff run signoff/ferret_drs.toml --only faults --out $(SIGNOFF_OUT)/faults
+
+# -----------------------------------------------------------------------------
+# Cold start from ones
+# -----------------------------------------------------------------------------
+
+# The bench's power run on the RTL as written, with every register, memory
+# word and net that nothing drives at 1 when the simulation starts
+# (+verilator+rand+reset+1). Sign-off's bench runs start them at 0, where an
+# RTL output that lost its tie to 0 still reads 0; here it reads 1, and the
+# bench's scan_out check sees it at scan_out[19:18] once the partition is
+# powered and released from isolation. The kit's RVT models stand in for the
+# two kit cells that the RTL instantiates. Pass: the run's last BENCH line is
+# BENCH PASS.
+COLD_DIR   = build/bench_cold
+COLD_RTL   = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+COLD_BENCH = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+COLD_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+.PHONY: bench-cold
+bench-cold:
+	@rm -rf $(COLD_DIR) && mkdir -p $(COLD_DIR)
+	@test -n "$(COLD_CELLS)" || { echo "bench-cold: FAIL (no cell models under $(PLATFORM_DIR)/verilog/stdcell)"; exit 1; }
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	    -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	    --build-jobs 4 -O1 --top-module ferret_tb --Mdir $(COLD_DIR)/obj -o bench \
+	    $(filter-out model/ferret_model.sv,$(COLD_RTL)) model/ferret_model.sv $(COLD_CELLS) \
+	    $(filter-out model/ferret_model.sv,$(COLD_BENCH)) > $(COLD_DIR)/build.log 2>&1 \
+	    || { echo "bench-cold: FAIL (the bench did not build, see $(COLD_DIR)/build.log)"; exit 1; }
+	@status=0; \
+	timeout 300 $(COLD_DIR)/obj/bench +verilator+seed+1 +verilator+rand+reset+1 +test=power +period_ns=1.111 \
+	    > $(COLD_DIR)/power.log 2>&1 || status=1; \
+	grep "^BENCH" $(COLD_DIR)/power.log | tail -1 | grep -qx "BENCH PASS" || status=1; \
+	grep -h "^ERROR" $(COLD_DIR)/power.log | head -5; \
+	if [ $$status = 0 ]; then \
+	    echo "bench-cold: PASS (power run from a start of ones: every scan_out bit 0 with scan_en low, every port and model check)"; \
+	else \
+	    echo "bench-cold: FAIL (power run from a start of ones, see $(COLD_DIR)/power.log)"; exit 1; \
+	fi
 
 # Constraints and taps of both levels on their placed databases
 early: $(UPPER_DIR)/placed.odb $(TOP_DIR)/placed.odb
@@ -526,12 +567,14 @@ picture-plan: $(TOP_DIR)/final.def $(UPPER_LEF)
 # The test command
 # -----------------------------------------------------------------------------
 
-# The bench and its mutants on the RTL, the flow through the top's global
-# placement with its gates and the floorplan check, then the early sign-off
-# of both levels on what CI placed
+# The bench, its mutants and its planted faults on the RTL, the bench's power
+# run from a start of ones, the flow through
+# the top's global placement with its gates and the floorplan check, then the
+# early sign-off of both levels on what CI placed
 .PHONY: ci
 ci:
-	signoff run signoff/ferret_drs.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/ferret_drs.toml --only lock,design,bench,mutants,coverage,faults --out $(SIGNOFF_OUT)/ci
+	$(MAKE) bench-cold
 	$(MAKE) ci-flow
 	$(MAKE) UPPER_LEF_FROM=pdn UPPER_LIB_FROM=pdn $(UPPER_LIB_TT) $(UPPER_LIB_FF)
 	signoff run signoff/ferret_upper.toml --early $(UPPER_DIR)/pdn.odb --out $(SIGNOFF_OUT)/ferret_upper.early

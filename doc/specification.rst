@@ -579,7 +579,8 @@ workload     peak workload over a steady window of at least 2,000 cycles, and
              the activity for power
 visit_rate   one tenant, one request per visit, 8 queues, with a case whose
              queues all sit in one cursor bank (DR-3, DR-4)
-latency      a doorbell on an idle queue of an idle scheduler
+latency      a doorbell on an idle queue of an idle scheduler, each reaching
+             ``dma_req_valid`` within 11 cycles of its acceptance
 random       random doorbells, configuration and back-pressure on both output
              ports, including traffic to a single link bank (DR-11)
 config       quantum, weight and MRRS writes, WRR shares and extra quanta (DR-14)
@@ -603,6 +604,32 @@ hazards      new head equal to the tail, link writes in flight to upper queues,
              (DR-1, DR-2, DR-5, DR-15)
 ===========  ====================================================================
 
+In every run and every cycle, from the first reset on, each ``scan_out`` bit
+must read 0 while ``scan_en`` is low; no run raises ``scan_en``. The runs
+start every register, memory word and undriven net at 0. The project's cold
+start (``make bench-cold``) repeats the power run on the RTL as written with
+all of them at 1 (Verilator's ``+verilator+rand+reset+1``), so that an RTL
+output that nothing drives reads 1 and no longer matches its intended tie
+to 0.
+
+Two planted faults, in ``tests/cases/faults/``, are applied by sign-off's
+faults check to a copy of the project, and each must fail the check or
+test named:
+
+===============================  ====================  =======================
+Fault                            Fails                 Seen as
+===============================  ====================  =======================
+``forward_reset_inverted``       bench                 latency run: 12 cycles
+                                                       from acceptance to
+                                                       ``dma_req_valid``
+``upper_scan_out_undriven``      ``make bench-cold``   ``scan_out[19:18]`` at
+                                                       1 with ``scan_en`` low
+===============================  ====================  =======================
+
+The second fault passes sign-off's bench, whose runs start the undriven net
+at 0, and its mutants check, which reads the RTL through Yosys and ties the
+net to 0.
+
 The figures printed by the runs are listed below.
 
 ==============================  ==========  ==========================================
@@ -625,6 +652,8 @@ below.
 =====================  =======================================================
 Script                 Pass condition
 =====================  =======================================================
+Cold start from ones   the bench's power run passes on the RTL as written
+                       from a start of ones (Verilator)
 Scan shift simulation  a pattern shifts through each chain of the final
                        netlist unchanged
 Four-state run         no control output of either final netlist is unknown
@@ -647,5 +676,6 @@ Floorplan check        outline, utilization, pin sides, channels, macro
 =====================  =======================================================
 
 Each script has a make target and a bad input that it must reject (the
-README lists them). Their results are kept in the run records, and none is
+README lists them; the cold start's bad input is the planted fault
+``upper_scan_out_undriven`` of section 10.1). Their results are kept in the run records, and none is
 claimed here.

@@ -193,6 +193,11 @@ module ferret_tb;
 
     if (checking) begin
 
+      // Every scan_out bit is 0 while scan_en is low (interface datasheet,
+      // section 2.1), in reset too; this bench never raises scan_en
+      if (!scan_en && scan_out != '0)
+        fail($sformatf("scan_out %b while scan_en is low", scan_out));
+
       // Outputs of registers that a reset edge has just cleared
       if (outputs_reset) begin
         if (in_ready || st_valid || dma_req_valid || dma_ready || mbist_done || mbist_fail)
@@ -640,6 +645,10 @@ module ferret_tb;
   // latency: doorbell on an idle queue of an idle scheduler
   // =========================================================================
 
+  // A doorbell on an idle queue of an idle scheduler reaches dma_req_valid
+  // within this many cycles of its acceptance (interface datasheet, 6.3)
+  localparam int DOORBELL_LATENCY = 11;
+
   task automatic test_latency();
     int queues[$];
     int worst;
@@ -664,6 +673,9 @@ module ferret_tb;
       $display("latency: queue %0d, %0d cycles", queues[i], latency);
       if (latency > worst)
         worst = latency;
+      if (latency > DOORBELL_LATENCY)
+        fail($sformatf("a doorbell on idle queue %0d reached dma_req_valid %0d cycles after its acceptance, expected at most %0d",
+                       queues[i], latency, DOORBELL_LATENCY));
     end
     $display("FIGURE doorbell_latency_cycles %0d", worst);
     wait_quiet(2000);

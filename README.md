@@ -98,7 +98,12 @@ unchanged. Later commits hold the domain-off run's whole partition unknown
 while VDD_Q is off (fa574db), add a slew and capacitance check to flat
 timing (5a5c618), freeze the core outline (224d613), correct the interface
 and integration datasheets (94f3a0c, 5b6366d) and drive each partition
-input from a BUFx4 at its pin (d86f8d0, IF-10).
+input from a BUFx4 at its pin (d86f8d0, IF-10). The bench now also checks
+that every `scan_out` bit reads 0 while `scan_en` is low and that each
+doorbell of the latency run reaches `dma_req_valid` within 11 cycles;
+`make bench-cold` runs the power run from a start of ones; and sign-off's
+faults check plants two faults, each caught by one of these (specification,
+section 10.1). These change no RTL, and run R34 ran before them.
 
 The layout of the repaired RTL is run R34, one `make signoff` of commit
 7afd1c1 from a clean clone with an empty build folder, in one pass
@@ -230,9 +235,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/ferret_drs.toml --only lock,design,bench,mutants,coverage`,
-the flow of both levels through the top's global placement with its
-constraint, macro and supply gates, the floorplan check and four of the own
+It runs `signoff run signoff/ferret_drs.toml --only lock,design,bench,mutants,coverage,faults`
+(the faults check plants the two faults of tests/cases/faults/ in copies of
+the project, and each must fail the check or test that the specification,
+section 10.1, names for it), `make bench-cold`, the flow of both levels
+through the top's global placement with its constraint, macro and supply
+gates, the floorplan check and four of the own
 checks on their bad inputs (chains and bumps, SLVT share, IR sum, flat
 timing), and
 `signoff run --early` on both levels. Other targets:
@@ -240,6 +248,8 @@ timing), and
 | Target | Result |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` on the top |
+| `make faults` | `signoff run --only faults` on the top: each planted fault of tests/cases/faults/ must fail its check or test |
+| `make bench-cold` | the bench's power run on the RTL as written from a start of ones (every register, memory word and undriven net at 1), which must pass; its bad input is the planted fault upper_scan_out_undriven |
 | `make synth` | synthesis of both levels |
 | `make upper` | the partition to GDS, with its abstract and timing views |
 | `make top` | the top to GDS |
